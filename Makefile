@@ -28,6 +28,7 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff-coverage
 
+# outside CI: needs the rumur package and about ten minutes
 model:
 	model/murphi/run.sh
 
