@@ -36,3 +36,7 @@ model:
 
 clean:
 	rm -rf build/*
+
+# what CI runs: function, reset check, flow through placement, floorplan targets, early sign-off
+ci:
+	bash tests/ci.sh

@@ -37,13 +37,24 @@ module bse_drain (
   reg valid_b_q;
   reg last_b_q;
   reg [1:0] beat_b_q;
-  reg [7:0] instrument_b_q;
   reg valid_c_q;
   reg last_c_q;
   reg [1:0] beat_c_q;
   reg [7:0] instrument_c_q;
-  reg [3:0] valid_q;
-  wire [139:0] entry_q [0:4];
+  reg out_valid_q;
+  reg [139:0] out_q;
+  reg [1:0] stored_q;
+  reg [1:0] write_pointer_q;
+  reg [1:0] read_pointer_q;
+  wire [139:0] store_q [0:2];
+  wire out_free;
+  wire from_store;
+  wire bypass;
+  wire store;
+  wire out_enable;
+  wire out_clk;
+  wire take_store;
+  wire take_write;
   wire start;
   wire issue;
   wire last_beat;
@@ -52,11 +63,9 @@ module bse_drain (
   wire [139:0] header_entry;
   wire [139:0] record_entry;
   wire [139:0] write_entry;
-  wire [3:0] remaining;
-  wire [3:0] loaded;
 
   // entry layout: kind, last, beat, instrument, data
-  assign pop = valid_q[0] & snap_ready & ~reset;
+  assign pop = out_valid_q & snap_ready & ~reset;
   assign start = ~busy_q & drain_pending & drain_enable & ~reset;
   assign last_beat = (left_q == 9'd1) & (beat_q == 2'd3);
 
@@ -130,7 +139,6 @@ module bse_drain (
       valid_b_q <= 1'b0;
       last_b_q <= 1'b0;
       beat_b_q <= 2'd0;
-      instrument_b_q <= 8'd0;
       valid_c_q <= 1'b0;
       last_c_q <= 1'b0;
       beat_c_q <= 2'd0;
@@ -140,11 +148,10 @@ module bse_drain (
       valid_b_q <= read_valid_q;
       last_b_q <= last_a_q;
       beat_b_q <= read_slice_q;
-      instrument_b_q <= read_instrument;
       valid_c_q <= valid_b_q;
       last_c_q <= last_b_q;
       beat_c_q <= beat_b_q;
-      instrument_c_q <= instrument_b_q;
+      instrument_c_q <= read_instrument;
     end
   end
 
@@ -154,55 +161,73 @@ module bse_drain (
   assign write = start | (valid_c_q & ~reset);
   assign write_entry = ({140{start}} & header_entry) | ({140{valid_c_q & ~reset}} & record_entry);
 
-  // output queue, entry 0 drives the stream
-  assign remaining = pop ? {1'b0, valid_q[3:1]} : valid_q;
-  assign entry_q[4] = 140'd0;
+  // output register and a three-entry store behind it; the stream ready
+  // reaches only clock gate enables and pointers, never a data select
+  assign out_free = ~out_valid_q | pop;
+  assign from_store = out_free & (stored_q != 2'd0);
+  assign bypass = out_free & (stored_q == 2'd0) & write;
+  assign store = write & ~bypass;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      out_valid_q <= 1'b0;
+      stored_q <= 2'd0;
+      write_pointer_q <= 2'd0;
+      read_pointer_q <= 2'd0;
+    end
+    else begin
+      out_valid_q <= from_store | bypass | (out_valid_q & ~pop);
+      stored_q <= stored_q + {1'b0, store} - {1'b0, from_store};
+      if (store)
+        write_pointer_q <= (write_pointer_q == 2'd2) ? 2'd0 : write_pointer_q + 2'd1;
+      if (from_store)
+        read_pointer_q <= (read_pointer_q == 2'd2) ? 2'd0 : read_pointer_q + 2'd1;
+    end
+  end
 
   genvar k;
   generate
-    for (k = 0; k < 4; k = k + 1) begin : g_entry
+    for (k = 0; k < 3; k = k + 1) begin : g_store
       reg [139:0] data_q;
-      wire load_in;
-      wire load_shift;
-      wire entry_clk;
-      wire entry_enable;
+      wire store_clk;
+      wire store_enable;
 
-      if (k == 0) begin : g_head
-        assign load_in = write & ~remaining[0];
-      end
-      else begin : g_tail
-        assign load_in = write & ~remaining[k] & remaining[k-1];
-      end
+      assign store_enable = reset | (store & (write_pointer_q == k));
 
-      assign load_shift = pop & remaining[k];
-      assign entry_enable = reset | load_in | load_shift;
-      assign loaded[k] = load_in;
-
-      bse_clock_gate u_entry_gate (
+      bse_clock_gate u_store_gate (
         .clk(clk),
-        .enable(entry_enable),
+        .enable(store_enable),
         .test_enable(scan_en),
-        .gated_clk(entry_clk)
+        .gated_clk(store_clk)
       );
 
-      always @(posedge entry_clk) begin
-        data_q <= ({140{load_in}} & write_entry) | ({140{load_shift}} & entry_q[k+1]);
+      // write_entry is zero while reset is high
+      always @(posedge store_clk) begin
+        data_q <= write_entry;
       end
 
-      assign entry_q[k] = data_q;
+      assign store_q[k] = data_q;
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (reset)
-      valid_q <= 4'd0;
-    else
-      valid_q <= remaining | loaded;
+  assign out_enable = reset | from_store | bypass;
+  assign take_store = (stored_q != 2'd0) & ~reset;
+  assign take_write = (stored_q == 2'd0) & ~reset;
+
+  bse_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_enable),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    out_q <= ({140{take_store}} & store_q[read_pointer_q]) | ({140{take_write}} & write_entry);
   end
 
   always @(posedge clk) begin
     if (!reset) begin
-      assert (!(write && remaining[3]))
+      assert (!(store && stored_q == 2'd3 && !from_store))
         else $error("drain queue overflow");
       assert (!(start && valid_c_q))
         else $error("header beat met a read beat");
@@ -210,11 +235,11 @@ module bse_drain (
   end
 
   // stream
-  assign snap_valid = valid_q[0] & ~reset;
-  assign snap_data = entry_q[0][127:0];
-  assign snap_header = {epoch_low_q, 4'd0, entry_q[0][135:128], entry_q[0][137:136], entry_q[0][138], entry_q[0][139]};
-  assign drained = pop & entry_q[0][138];
-  assign event_drain_record = pop & entry_q[0][139] & (entry_q[0][137:136] == 2'd3);
+  assign snap_valid = out_valid_q & ~reset;
+  assign snap_data = out_q[127:0];
+  assign snap_header = {epoch_low_q, 4'd0, out_q[135:128], out_q[137:136], out_q[138], out_q[139]};
+  assign drained = pop & out_q[138];
+  assign event_drain_record = pop & out_q[139] & (out_q[137:136] == 2'd3);
   assign drain_busy = busy_q;
   assign read_valid = read_valid_q;
   assign read_set = read_set_q;

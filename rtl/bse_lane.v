@@ -1,6 +1,6 @@
 module bse_lane #(
   parameter LANE = 0,
-  parameter FWD_DEPTH = 3
+  parameter FWD_DEPTH = 2
 ) (
   input clk,
   input reset,

@@ -216,6 +216,7 @@ module bse_snap_buffer (
   wire [31:0] read_high;
   wire [7:0] group_data [0:31];
   reg [7:0] table_read;
+  reg [7:0] read_instrument_q;
   integer g;
 
   generate
@@ -245,5 +246,14 @@ module bse_snap_buffer (
       table_read = table_read | ({8{read_high[g]}} & group_data[g]);
   end
 
-  assign read_instrument = table_read;
+  // registered beside the tables, so the lookup and the run to the drain
+  // take one cycle each
+  always @(posedge clk) begin
+    if (reset)
+      read_instrument_q <= 8'd0;
+    else
+      read_instrument_q <= table_read;
+  end
+
+  assign read_instrument = read_instrument_q;
 endmodule

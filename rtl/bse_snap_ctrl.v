@@ -23,6 +23,7 @@ module bse_snap_ctrl (
   output [31:0] max_latency
 );
   reg [31:0] epoch_q;
+  reg [31:0] epoch_next_q;
   reg open_q;
   reg [1:0] snap_epoch_q;
   reg fill_set_q;
@@ -41,11 +42,21 @@ module bse_snap_ctrl (
   // tick acceptance
   assign tick_accept = ts_tick & tick_enable & ~open_q & ~full_q[fill_set_q] & ~reset;
 
+  // the increment is formed a cycle ahead so that the late tick input only
+  // selects it; a tick cannot follow a tick in the next cycle, because the
+  // first one opens a snapshot
+  always @(posedge clk) begin
+    if (reset)
+      epoch_next_q <= 32'd1;
+    else
+      epoch_next_q <= epoch_q + 32'd1;
+  end
+
   always @(posedge clk) begin
     if (reset)
       epoch_q <= 32'd0;
     else if (tick_accept)
-      epoch_q <= epoch_q + 32'd1;
+      epoch_q <= epoch_next_q;
   end
 
   always @(posedge clk) begin
@@ -56,10 +67,10 @@ module bse_snap_ctrl (
   end
 
   // completion
-  // lane_snap_done is registered in the lane, so its first value after the
-  // tick still reflects the old snapshot; it is only trusted two cycles in,
-  // and taken through one more register so that a copy shown in the cycle
-  // the lane reports done is already in its queue
+  // lane_snap_done is registered in the lane, so its value in the first open
+  // cycle was formed before the lane saw the tick, and it is ignored there;
+  // it also passes one more register, so that a copy shown in the cycle the
+  // lane reports done has reached its queue
   always @(posedge clk) begin
     if (reset) begin
       armed_q <= 2'b00;
@@ -111,12 +122,11 @@ module bse_snap_ctrl (
   end
 
   // tick to complete latency
+  // held at one while no snapshot is open, so it needs no tick input
   always @(posedge clk) begin
-    if (reset)
-      latency_q <= 32'd0;
-    else if (tick_accept)
+    if (reset || !open_q)
       latency_q <= 32'd1;
-    else if (open_q)
+    else
       latency_q <= latency_q + 32'd1;
   end
 

@@ -1,5 +1,5 @@
 module coquina_bse #(
-  parameter FWD_DEPTH = 3
+  parameter FWD_DEPTH = 2
 ) (
   input clk,
   input rst_n,
