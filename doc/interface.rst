@@ -573,7 +573,8 @@ Requests that meet
        counted. A write to ``CTRL`` changes it at the end of the access
        cycle, so an event in that cycle sees the old value
    * - A read of a counter, ``EPOCH`` or ``STATUS`` in the cycle it changes
-     - Returns the value before the change
+     - Returns the value before the change. A counter counts an event one
+       clk cycle after the event
    * - Both lanes count one event in the same cycle
      - The counter adds 2
    * - Drain enable cleared during a drain

@@ -63,6 +63,19 @@ module bse_regs (
   assign increments[15:14] = {1'b0, event_snapshot};
   assign increments[17:16] = {1'b0, event_drain_record};
 
+  // Events are registered first, so that no counter's carry chain starts behind a
+  // port (snap_ready reaches the drained-record event within the cycle).
+
+  reg [2*COUNTERS-1:0] increments_q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      increments_q <= {2*COUNTERS{1'b0}};
+    end else begin
+      increments_q <= increments;
+    end
+  end
+
   // counters
   // Each counter is clocked only when it counts. The reset is ORed into the
   // gate enable so that the synchronous clear gets a clock edge.
@@ -72,7 +85,7 @@ module bse_regs (
   genvar i;
   generate
     for (i = 0; i < COUNTERS; i = i + 1) begin : g_counter
-      wire [1:0] increment = increments[2*i+1:2*i];
+      wire [1:0] increment = increments_q[2*i+1:2*i];
       wire counter_clk;
       reg [31:0] count_q;
 
