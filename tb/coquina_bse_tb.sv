@@ -129,7 +129,6 @@ module coquina_bse_tb;
   int reg_phase_ps = 1;
   longint minimum_reset_ps = 40000;
   int errors = 0;
-  bit finished = 0;
 
   bse_scoreboard model = new();
   bse_random rng_test;
@@ -145,7 +144,6 @@ module coquina_bse_tb;
   bit main_s2 = 0;
   bit main_armed = 0;
   bit main_in_reset = 0;
-  int main_entries = 0;
   int main_exits = 0;
 
   // register domain view
@@ -157,14 +155,14 @@ module coquina_bse_tb;
   bit reg_armed = 0;
   bit copy_armed = 0;
   bit reg_was_in_reset = 0;
-  bit reg_in_reset_now = 0;
   bit copy_now = 0;
   int reg_entries = 0;
   int reg_exits = 0;
   int copy_rises = 0;
-  int copy_falls = 0;
   longint ack_total = 0;
   longint last_ack_reg_cycle = -1;
+  logic [31:0] last_ack_rdata = '0;
+  bit ack_excused = 0;
   bit previous_ack = 0;
   longint reg_entry_reg_cycle = 0;
   longint copy_rise_reg_cycle = 0;
@@ -191,7 +189,6 @@ module coquina_bse_tb;
   bit lane_taken [2] = '{0, 0};
   longint lane_wait [2] = '{0, 0};
   longint lane_last_accept [2] = '{0, 0};
-  longint lane_accepts [2] = '{0, 0};
 
   // tick source
   int tick_mode = TICK_NONE;
@@ -238,6 +235,7 @@ module coquina_bse_tb;
   longint rate_accepted = 0;
   longint rate_target = 0;
   longint rate_backlog = 0;
+  int rate_peak [2] = '{0, 0};
 
   // outcomes of transfers under reset: acknowledged before, after, or dropped
   int sweep_outcomes [3] = '{0, 0, 0};
@@ -340,7 +338,6 @@ module coquina_bse_tb;
   // main domain monitor
   function automatic void enter_main_reset();
     main_in_reset = 1;
-    main_entries++;
     model.reset(cycle);
     if (!ctrl_uncertain) begin
       ctrl_value = 4'h0;
@@ -362,7 +359,6 @@ module coquina_bse_tb;
           void'(lane_queue[lane].pop_front());
         model.update(lane, word, cycle);
         lane_last_accept[lane] = cycle;
-        lane_accepts[lane]++;
         if (rate_open) rate_accepted++;
         if (tick_after_accept == lane) begin
           tick_request = 1;
@@ -436,6 +432,8 @@ module coquina_bse_tb;
     else if (rate_open) begin
       longint length = cycle - rate_start;
       bit empty = lane_queue[0].size() == 0 && lane_queue[1].size() == 0;
+      for (int lane = 0; lane < 2; lane++)
+        if (lane_queue[lane].size() > rate_peak[lane]) rate_peak[lane] = lane_queue[lane].size();
       if (length >= rate_target && length % 48 == 0 && empty) begin
         rate_open = 0;
         rate_done = 1;
@@ -578,11 +576,12 @@ module coquina_bse_tb;
       if (reg_ack) begin
         if (in_reset) fail("reg_ack while the register domain was in reset");
         if (copy_armed && copy) fail("reg_ack while the register side's copy of the main reset was set");
-        if (!reg_req) fail("reg_ack without a request");
+        if (!reg_req && !ack_excused) fail("reg_ack without a request");
         if (previous_ack) fail("reg_ack high for more than one cycle");
         if (reg_req && reg_write && reg_rdata !== 32'd0) fail($sformatf("write acknowledged with rdata %h", reg_rdata));
         ack_total++;
         last_ack_reg_cycle = reg_cycle;
+        last_ack_rdata = reg_rdata;
       end
       if (in_reset && reg_was_in_reset && reg_rdata !== 32'd0)
         fail($sformatf("reg_rdata is %h inside the register reset", reg_rdata));
@@ -594,6 +593,7 @@ module coquina_bse_tb;
     copy_s2 = copy_s1;
     copy_s1 = main_s2;
     if (!in_reset && reg_s2) begin
+      ack_excused = 0;
       reg_entries++;
       reg_entry_reg_cycle = reg_cycle;
     end
@@ -602,8 +602,6 @@ module coquina_bse_tb;
       copy_rises++;
       copy_rise_reg_cycle = reg_cycle;
     end
-    if (copy && !copy_s2) copy_falls++;
-    reg_in_reset_now = reg_s2;
     copy_now = copy_s2;
   end
 
@@ -919,7 +917,8 @@ module coquina_bse_tb;
     if (!rate_clean)
       fail($sformatf("offered load not sustained: %0d updates still queued after %0d cycles (%0.1f M/s taken)",
                      rate_backlog, rate_length, mups));
-    $display("sustained window: %0d cycles, %0d updates, %0.2f M updates/s", rate_length, rate_accepted, mups);
+    $display("sustained window: %0d cycles, %0d updates, %0.2f M updates/s, backlog peaks %0d and %0d",
+             rate_length, rate_accepted, mups, rate_peak[0], rate_peak[1]);
   endtask
 
   // tests
@@ -1135,7 +1134,7 @@ module coquina_bse_tb;
     start_up();
     write_ctrl(4'hF);
 
-    // an update in the cycle prior the tick, and one in the cycle of the tick
+    // an update in the cycle before the tick, and one in the cycle of the tick
     repeat (12) begin
       lane = rng_test.below(2);
       x = instrument_of(lane, rng_test.below(128));
@@ -1401,10 +1400,16 @@ module coquina_bse_tb;
   endtask
 
   // A reset in the middle of one register transfer. The reset pins fall
-  // offset clk cycles after the request is raised. A held request is kept up
-  // until its reg_ack; a dropped one falls when the register domain enters
-  // reset, as a requester that shares that reset would do.
-  task automatic transfer_under_reset(input bit main, input bit register, input int offset, input bit hold);
+  // offset clk cycles after the request is raised. The requester holds the
+  // request until its reg_ack (HOLD), lowers it once the register domain is in
+  // reset (DROP_IN_RESET), or lowers it at the pin, as a requester that shares
+  // the reset asynchronously does (DROP_AT_PIN). A dropped request changes its
+  // write flag at once, so it must be served, if at all, as it was taken.
+  localparam int DROP_IN_RESET = 0;
+  localparam int HOLD = 1;
+  localparam int DROP_AT_PIN = 2;
+
+  task automatic transfer_under_reset(input bit main, input bit register, input int offset, input int mode);
     bit write = rng_test.chance(50);
     logic [11:0] address;
     logic [3:0] old_ctrl = ctrl_value;
@@ -1413,20 +1418,18 @@ module coquina_bse_tb;
     logic [31:0] value;
     logic [31:0] result;
     longint acks_before;
-    longint ack_cycle = -1;
-    longint reset_reg_cycle = -1;
+    longint ack_cycle;
     int main_before = main_exits;
     int reg_before = reg_exits;
     int copy_before = copy_rises;
     int entries_before = reg_entries;
-    bit dropped = 0;
-    bit acknowledged = 0;
+    bit acknowledged;
     bit done = 0;
-    int acks = 0;
     int waited = 0;
+    bit hold = (mode == HOLD) || !register;
     logic [11:0] choices [5] = '{CTRL, EPOCH, UPDATE_COUNT0, SNAPSHOT_COUNT, DRAIN_RECORD_COUNT};
 
-    address = write ? CTRL : choices[rng_test.below(5)];
+    address = (write || !hold && rng_test.chance(50)) ? CTRL : choices[rng_test.below(5)];
     reg_read(address, prior);
     set_uncertain();
     @(posedge reg_clk);
@@ -1439,6 +1442,13 @@ module coquina_bse_tb;
         #(0.3);
         if (main) rst_n = 0;
         if (register) reg_rst_n = 0;
+        if (register && mode == DROP_AT_PIN && !done) begin
+          ack_excused = 1;
+          reg_req = 0;
+          reg_write = !write;
+          reg_wdata = rng_reg.word();
+          done = 1;
+        end
         #(real'(minimum_reset_ps) / 1000.0);
         @(posedge clk);
         #(0.3);
@@ -1448,16 +1458,14 @@ module coquina_bse_tb;
       begin
         while (!done) begin
           @(posedge reg_clk);
-          if (reg_ack) begin
-            acks++;
-            acknowledged = 1;
-            ack_cycle = reg_cycle;
-            result = reg_rdata;
+          if (done) break;
+          if (reg_ack || !hold && reg_s2) begin
             done = 1;
-          end
-          else if (register && !hold && reg_s2) begin
-            dropped = 1;
-            done = 1;
+            #(1.0);
+            reg_req = 0;
+            reg_write = !write;
+            reg_wdata = rng_reg.word();
+            break;
           end
           waited++;
           if (waited > 600) begin
@@ -1465,16 +1473,17 @@ module coquina_bse_tb;
             done = 1;
           end
         end
-        #(1.0);
-        reg_idle();
       end
     join
     if (main) wait_main_running(main_before);
     if (register) wait_reg_running(reg_before);
     wait_copy_clear();
     repeat (12) @(posedge reg_clk);
-    if (ack_total - acks_before != acks)
-      fail($sformatf("%0d extra reg_ack after a transfer under reset", ack_total - acks_before - acks));
+    acknowledged = ack_total - acks_before == 1;
+    ack_cycle = last_ack_reg_cycle;
+    result = last_ack_rdata;
+    if (ack_total - acks_before > 1)
+      fail($sformatf("%0d reg_ack for one transfer under reset", ack_total - acks_before));
 
     // which side of the reset the acknowledge fell on
     begin
@@ -1484,7 +1493,7 @@ module coquina_bse_tb;
       if (register && reg_entries != entries_before && reg_entry_reg_cycle < limit) limit = reg_entry_reg_cycle;
       early = acknowledged && ack_cycle <= limit;
       sweep_outcomes[!acknowledged ? 2 : early ? 0 : 1]++;
-      if (!acknowledged && (hold || !register))
+      if (!acknowledged && hold)
         fail($sformatf("held request to %h got no reg_ack across the reset", address));
 
       // the first access after the reset
@@ -1587,9 +1596,13 @@ module coquina_bse_tb;
         quiesce();
       end
     end
-    for (int offset = 0; offset < 96; offset += 4) begin
-      transfer_under_reset(0, 1, offset + rng_test.below(4), offset % 8 == 0);
-      transfer_under_reset(1, 1, offset + rng_test.below(4), offset % 8 == 4);
+    for (int offset = 0; offset < 12; offset++) begin
+      transfer_under_reset(0, 1, offset, DROP_AT_PIN);
+      transfer_under_reset(1, 1, offset, rng_test.below(3));
+    end
+    for (int offset = 12; offset < 96; offset += 4) begin
+      transfer_under_reset(0, 1, offset + rng_test.below(4), (offset / 4) % 3);
+      transfer_under_reset(1, 1, offset + rng_test.below(4), (offset / 4 + 1) % 3);
     end
     $display("transfers under reset: %0d acknowledged before, %0d after, %0d dropped",
              sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
@@ -1679,7 +1692,6 @@ module coquina_bse_tb;
     report_model();
     $display("%s: %0d cycles, %0d snapshots, ticks %0d accept / %0d drop / %0d either",
              test_name, cycle, headers_taken, tick_classes[0], tick_classes[1], tick_classes[2]);
-    finished = 1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

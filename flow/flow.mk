@@ -1,0 +1,97 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_PLATFORM ?= $(FLOW_ROOT)/build/platform/asap7_m7
+FLOW_SDC ?= $(FLOW_ROOT)/constraints/flow.sdc
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/coquina_bse/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/coquina_bse/base
+
+# The platform sets its own list, so this one must come from the command line. ABC maps
+# everything to SLVT when it may, so synthesis gets LVT alone and repair may use SLVT.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# one flow run at a time, with a fixed thread count and a 16 GB ceiling on each tool
+FLOW_MEMORY_KB ?= 16777216
+ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK)/.lock \
+  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+  PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(FLOW_SDC)
+
+# stage inputs
+FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
+FLOW_SYNTH_INPUTS := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v)) $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
+  $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_ROOT)/flow/flow.mk
+FLOW_FLOORPLAN_INPUTS := $(FLOW_ROOT)/flow/config.mk $(wildcard $(FLOW_PLATFORM)/openRoad/*.tcl) \
+  $(addprefix $(FLOW_SCRIPTS)/,pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl pdn_share.tcl parasitics.tcl) \
+  $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
+FLOW_PLACE_INPUTS := $(wildcard $(FLOW_SCRIPTS)/place*.tcl) $(FLOW_SCRIPTS)/scan_stitch.tcl
+FLOW_CTS_INPUTS := $(FLOW_SCRIPTS)/post_cts.tcl
+FLOW_ROUTE_INPUTS := $(wildcard $(FLOW_SCRIPTS)/route*.tcl)
+
+# Each stage has a key: the hash of its own inputs and of the previous stage's key. A key
+# file is written only when its content changes, so a stage reruns when what it reads
+# changes, not when a file is merely touched. Synthesis reads only the config's sections
+# above the floorplan label.
+flow_hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-64)
+flow_config_head = $(shell sed '/^\# floorplan$$/,$$d' $(FLOW_ROOT)/flow/config.mk | sha256sum | cut -c1-64)
+flow_write_key = $(shell mkdir -p $(FLOW_STAMPS) && f=$(FLOW_STAMPS)/$(1).key && \
+  { [ -f $$f ] && [ "$$(cat $$f)" = "$(2)" ] || echo "$(2)" > $$f; })
+
+FLOW_KEY_SYNTH := $(call flow_hash,$(FLOW_SYNTH_INPUTS))$(flow_config_head)
+FLOW_KEY_FLOORPLAN := $(FLOW_KEY_SYNTH)$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS))
+FLOW_KEY_PLACE := $(FLOW_KEY_FLOORPLAN)$(call flow_hash,$(FLOW_PLACE_INPUTS))
+FLOW_KEY_CTS := $(FLOW_KEY_PLACE)$(call flow_hash,$(FLOW_CTS_INPUTS))
+FLOW_KEY_ROUTE := $(FLOW_KEY_CTS)$(call flow_hash,$(FLOW_ROUTE_INPUTS))
+
+$(call flow_write_key,synth,$(shell echo $(FLOW_KEY_SYNTH) | sha256sum | cut -c1-64))
+$(call flow_write_key,floorplan,$(shell echo $(FLOW_KEY_FLOORPLAN) | sha256sum | cut -c1-64))
+$(call flow_write_key,place,$(shell echo $(FLOW_KEY_PLACE) | sha256sum | cut -c1-64))
+$(call flow_write_key,cts,$(shell echo $(FLOW_KEY_CTS) | sha256sum | cut -c1-64))
+$(call flow_write_key,grt,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
+$(call flow_write_key,route,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
+$(call flow_write_key,final,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
+
+# stages, each leaving its databases in FLOW_RESULTS
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
+	$(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key $(FLOW_STAMPS)/synth.done
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-floorplan
+	cp $< $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-place
+	cp $< $@
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/place.done
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-cts
+	cp $< $@
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt
+	cp $< $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/cts.done
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-route
+	cp $< $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
+	cp $< $@
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final
+flow-synth: $(FLOW_STAMPS)/synth.done
+flow-floorplan: $(FLOW_STAMPS)/floorplan.done
+flow-place: $(FLOW_STAMPS)/place.done
+flow-cts: $(FLOW_STAMPS)/cts.done
+flow-grt: $(FLOW_STAMPS)/grt.done
+flow-route: $(FLOW_STAMPS)/route.done
+flow-final: $(FLOW_STAMPS)/final.done
+
+# floorplan targets held against the placed database
+.PHONY: flow-check-floorplan
+flow-check-floorplan: $(FLOW_STAMPS)/place.done
+	openroad -python -no_init -exit $(FLOW_ROOT)/tests/check_floorplan.py \
+	  $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/config.mk
