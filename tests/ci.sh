@@ -22,7 +22,7 @@ step() {
 }
 
 step platform make platform
-step signoff-function signoff run signoff/coquina_bse.toml --only lock,design,bench,mutants --out build/signoff-ci
+step signoff-function signoff run signoff/coquina_bse.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 step reset-x sh tests/reset_x/run.sh
 step flow-place make flow-place
 step floorplan-targets make flow-check-floorplan
