@@ -230,8 +230,12 @@ dict for {domain flops} $domain_flops {
   }
 }
 
+# Flops behind one clock gate are kept together in runs of at most 64, so that few
+# chain hops cross between clock branches. A hop across branches sees the skew between
+# them as hold, which the first stitch (location alone) turned into 12,000 hold buffers.
 proc scan_units { flops paired } {
   set units {}
+  set gated [dict create]
   foreach inst $flops {
     set name [$inst getName]
     if { [dict exists $paired $name] } {
@@ -246,7 +250,31 @@ proc scan_units { flops paired } {
     set box [$inst getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
-    lappend units [list $x $y $members]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [scan_driver $clock_net]
+    if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      dict lappend gated [$clock_net getName] [list $x $y $members]
+    } else {
+      lappend units [list $x $y $members]
+    }
+  }
+
+  # each gated group in local boustrophedon order, cut into runs
+  dict for {net group} $gated {
+    set ordered [scan_bands $group 1]
+    for { set first 0 } { $first < [llength $ordered] } { incr first 64 } {
+      set run [lrange $ordered $first [expr { $first + 63 }]]
+      set x_sum 0.0
+      set y_sum 0.0
+      set members {}
+      foreach unit $run {
+        set x_sum [expr { $x_sum + [lindex $unit 0] }]
+        set y_sum [expr { $y_sum + [lindex $unit 1] }]
+        lappend members {*}[lindex $unit 2]
+      }
+      set count [llength $run]
+      lappend units [list [expr { $x_sum / $count }] [expr { $y_sum / $count }] $members]
+    }
   }
   return $units
 }
