@@ -33,6 +33,22 @@ model:
 	model/murphi/run.sh
 
 -include flow/flow.mk
+-include tests/checks.mk
+
+# hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC
+VIEW_OUT := $(CURDIR)/build/views
+views: flow-final
+	mkdir -p $(VIEW_OUT)
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESULTS=$(FLOW_RESULTS) VIEW_OUT=$(VIEW_OUT) \
+	  VIEW_CONSTRAINTS=$(CURDIR)/constraints openroad -threads 8 -no_init -exit flow/scripts/views.tcl || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_OUT)/coquina_bse.gds
+
+# the whole sign-off: flow to GDS, the command, and the project's own checks
+signoff: flow-final
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/coquina_bse
+	$(MAKE) checks
 
 clean:
 	rm -rf build/*

@@ -3,6 +3,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+report_clock_skew
+
+# Scan hops between the gated and the free clock branches need many hold buffers
+# until the tree balances them, and the stock limit of 20% stops the repair.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
