@@ -94,4 +94,4 @@ flow-final: $(FLOW_STAMPS)/final.done
 .PHONY: flow-check-floorplan
 flow-check-floorplan: $(FLOW_STAMPS)/place.done
 	openroad -python -no_init -exit $(FLOW_ROOT)/tests/check_floorplan.py \
-	  $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/config.mk
+	  $(FLOW_RESULTS) $(FLOW_ROOT)/flow/config.mk

@@ -1,0 +1,52 @@
+CHECKS_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+CHECKS_ROOT := $(abspath $(dir $(CHECKS_MAKEFILE))/..)
+CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/coquina_bse/base
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+CHECKS_DB ?= $(CHECKS_RESULTS)/6_final.odb
+CHECKS_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
+CHECKS_PYTHON ?= $(PYTHON_EXE)
+
+CHECKS_STEPS := check-vt-share check-gds-layers check-strap-share check-scan-shift check-reset-x check-floorplan
+
+.PHONY: checks $(CHECKS_STEPS)
+
+# every step runs, and a failure in one stops none of the others
+checks:
+	@passed=0; failed=0; \
+	for step in $(CHECKS_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+check-vt-share:
+	openroad -python -no_init -exit $(CHECKS_ROOT)/tests/check_vt_share.py $(CHECKS_DB)
+
+check-gds-layers:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/check_gds_layers.py $(CHECKS_GDS)
+
+check-strap-share:
+	openroad -python -no_init -exit $(CHECKS_ROOT)/tests/check_strap_share.py $(CHECKS_DB)
+
+# the netlist is written afresh from the database, so the chains are checked on what was routed
+check-scan-shift:
+	@test -f $(CHECKS_DB) || { echo "SCAN_SHIFT FAIL: no database $(CHECKS_DB)"; exit 1; }
+	mkdir -p $(CHECKS_WORK)
+	rm -f $(CHECKS_WORK)/final.v
+	printf 'read_db %s\nwrite_verilog %s\n' $(CHECKS_DB) $(CHECKS_WORK)/final.v > $(CHECKS_WORK)/write_netlist.tcl
+	openroad -threads 4 -no_init -no_splash -exit $(CHECKS_WORK)/write_netlist.tcl > $(CHECKS_WORK)/write_netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_WORK)/write_netlist.log; echo "SCAN_SHIFT FAIL: no netlist from $(CHECKS_DB)"; exit 1; }
+	sh $(CHECKS_ROOT)/tests/scan_shift/run.sh $(CHECKS_WORK)/final.v $(CHECKS_CHAINS)
+
+check-reset-x:
+	sh $(CHECKS_ROOT)/tests/reset_x/run.sh
+
+check-floorplan:
+	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) flow-check-floorplan
