@@ -29,7 +29,7 @@ records below give the cause and the fix of each run that decided something.
      - not timed
      - not run
      - not run
-     - 8,980 (25,994 with macros)
+     - 24,736 (Liberty area, with macros)
      - `Run 1 <run01_first_placement.rst>`_
    * - 2
      - ``FWD_DEPTH`` 2, counter events registered
@@ -39,5 +39,35 @@ records below give the cause and the fix of each run that decided something.
      - not timed
      - 0
      - not run
-     - see run 3
+     - 24,163 (Liberty area, with macros)
      - `Run 2 <run02_window_and_counters.rst>`_
+   * - 3
+     - as run 2, outline 373.68 x 186.84 um
+     - detailed placement
+     - 0.0
+     - 0
+     - not timed
+     - not run
+     - not run
+     - start utilization 53.0%, outline restored
+     - `Run 2 <run02_window_and_counters.rst>`_
+   * - 4
+     - as run 2, chains stitched by location
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - not reached
+     - not reached
+     - -109.0 after 12,253 buffers
+     - not run
+     - not run
+     - not reached
+     - `Run 4 <run04_clock_tree_hold.rst>`_
+   * - 5
+     - as run 2, chains grouped by clock gate
+     - clock tree
+     - -445.2
+     - -13,840
+     - +15 margin met, 13,584 hold buffers
+     - not run
+     - not run
+     - +4.8% in hold buffers
+     - `Run 5 <run05_clock_tree_skew.rst>`_

@@ -11,8 +11,8 @@ macros and 8 `fakeram_256x128` snapshot-buffer macros on an L-shaped outline.
 
 ![Placed coquina_bse](runs/layout.png)
 
-The picture is the placed database of run 5 (378 x 189 um, the notch at the
-north-east corner is outside the die).
+The picture is the placed database of run 5 (378 x 189 um; the north-east
+notch lies outside the die, and the macros are outlined).
 
 ## Status
 
@@ -30,14 +30,18 @@ grid, scan and placement are in place. The whole flow to GDS and a whole
 | Mutants | 26 of 30, 14 of 20 in control | pass, 2 survivors listed below | signoff `--only mutants` |
 | Cells | about 47,000 | 48,441 (44,087 without buffers and ties) | synthesis, `FWD_DEPTH` = 2 |
 | Starting utilization | 52% | 51.8% of the L-shaped core (47,577 um2) | floorplan, run 5 |
-| Strap share of M6 and M7 tracks | at most 25% | 14.0% and 12.1% | power grid, run 5 |
+| Strap share of M6 and M7 tracks | at most 25% | 14.2% and 12.2% (flow's cut line); 14.4% and 11.7% of track length (own check) | power grid, run 5 |
 | Placed setup at SS, `func`, ideal clocks | within 56 ps | WNS 0, TNS 0 | placement, run 5 |
+| Setup after the clock tree, SS | WNS 0 | WNS -445 ps, TNS -13.8 ns, 280 ps of skew | clock tree, run 5 |
+| Hold after the clock tree | 8 ps plus margin | met with 13,584 hold buffers | clock tree, run 5 |
+| SLVT share | at most 35% | 0.0% on the placed database | `tests/check_vt_share.py`, run 5 |
 | Global-route overflow | none | 0 (17% of the resources used) | global-route trial on run 2's placement |
 | Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,257 plus 59 flops; shift simulation passes | placement, `tests/scan_shift` |
-| Main clock, hold at FF, clock tree, routing, DRC, LVS, IR drop, SLVT share, GDS layers | see the specification | not yet measured | open |
+| Routing, DRC, LVS, IR drop, GDS layers, timing with extracted parasitics | see the specification | not yet measured | open |
 
-Figures come from commit `HEAD` of this README's commit unless a run record
-under `runs/` names another.
+The figures come from the commit that last changed this table; each run's
+record under `runs/` gives its inputs. `make ci` passed 6 of 6 steps on a
+clean clone of that commit (the floorplan step after its path fix).
 
 ## Closed
 
@@ -50,10 +54,11 @@ under `runs/` names another.
 
 ## Open
 
-- Clock tree: the first run stopped in hold repair on scan-chain hops between
-  clock branches (run 4); the stitch now keeps gated groups together (run 5).
-  The macros' clock pins still hang from the default tree, not from an early
-  tap.
+- Clock tree: the tree builder puts the 549 clock gates with the macros on one
+  tree and balances the registers against it with delay buffers, which gives
+  about 580 ps of latency and 280 ps of skew (run 5). Hold then needs 13,584
+  buffers and setup misses by 445 ps. The macros' clock pins are to come off
+  the tree and hang from an early tap, with the gates on the register tree.
 - Routing, GDS, the whole `signoff run`, the own checks on the final database
   (SLVT share, GDS layers, strap share), IR drop, RTL freeze.
 - Mutant survivors: the register port's field capture with `take` stuck at 1
