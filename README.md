@@ -31,7 +31,7 @@ grid, scan and placement are in place. The whole flow to GDS and a whole
 | Cells | about 47,000 | 48,441 (44,087 without buffers and ties) | synthesis, `FWD_DEPTH` = 2 |
 | Starting utilization | 52% | 51.8% of the L-shaped core (47,577 um2) | floorplan, run 5 |
 | Strap share of M6 and M7 tracks | at most 25% | 14.2% and 12.2% (flow's cut line); 14.4% and 11.7% of track length (own check) | power grid, run 5 |
-| Placed setup at SS, `func`, ideal clocks | within 56 ps | WNS 0, TNS 0 | placement, run 5 |
+| Placed setup at SS, ideal clocks | within 56 ps | `func` WNS 0, TNS 0; `shift` WNS 0, TNS 0 | placement, run 5 |
 | Setup after the clock tree, SS | WNS 0 | WNS -445 ps, TNS -13.8 ns, 280 ps of skew | clock tree, run 5 |
 | Hold after the clock tree | 8 ps plus margin | met with 13,584 hold buffers | clock tree, run 5 |
 | SLVT share | at most 35% | 0.0% on the placed database | `tests/check_vt_share.py`, run 5 |
