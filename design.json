@@ -51,7 +51,9 @@
       "+test=split +seed=7",
       "+test=regs +seed=8",
       "+test=resets +seed=9",
-      "+test=enables +seed=10"
+      "+test=enables +seed=10",
+      "+test=copyload +seed=11",
+      "+test=regreset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

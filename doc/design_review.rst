@@ -118,3 +118,39 @@ as a result.
        synchronized reset register.
      - ``resets`` run, which checks that no handshake completes while a
        domain is in reset, for each reset alone in mid-traffic
+   * - R11
+     - A main reset falls just after the ``clk`` side has raised its
+       acknowledge level for a read, and clears the level and the response
+       register while the first ``reg_clk`` synchronizer flop already holds
+       the level. The second flop still rises before the ``reg_clk`` copy of
+       the main reset is set, so a port that takes the response on that rise
+       gives ``reg_ack`` with a cleared or partly cleared value.
+     - medium
+     - The ``reg_clk`` side captures the response on the first sample of the
+       level and gives ``reg_ack`` only after three further samples still
+       show it high. The cleared level is seen within those samples, so the
+       capture is dropped and the held request is served again after the
+       reset (specification, section Register port).
+     - ``regreset`` run, which sweeps a main reset of minimum length in
+       100 ps steps over a read and 400 ps steps over a write, and checks
+       one ``reg_ack`` per request with the value or effect from before the
+       reset or from after it
+   * - R12
+     - With all 256 instruments dirty at a tick and updates at 600 M/s,
+       evenly split and each to an uncopied instrument, a lane makes a
+       first-touch copy and a sweeper copy in every three cycles. The two
+       lanes offer four copies per three cycles to an arbiter that takes
+       three, the queues fill in about 12 cycles, and the next copy is
+       either lost or stalls its lane past the six-cycle bound.
+     - high
+     - Reads are made only in even slots, and the sweeper takes only even
+       slots, so a lane makes at most one copy per two cycles and the
+       arbiter keeps up. The one odd-slot copy, an update that coalesces
+       across the tick behind an update of the old epoch, comes at most once
+       per lane per snapshot and fits the second queue entry (specification,
+       section Copies).
+     - ``copyload`` run, with every instrument dirty at each tick,
+       first-touch updates at 600 M/s and at full rate on both lanes, and
+       pairs across the tick in the odd slot on one lane and on both lanes
+       in the same cycle. Lane pipeline model, against a rival lane at the
+       arbiter

@@ -280,11 +280,12 @@ Handshake
    handshake has returned to idle.
 4. Outside resets, every request gets exactly one ``reg_ack``, and
    ``reg_ack`` never comes without a request.
-5. The latency is not fixed, because the request crosses into ``clk`` and
-   the acknowledge crosses back. Outside resets, ``reg_ack`` comes 8 to 9
-   ``reg_clk`` cycles after ``reg_req`` is first sampled high, and back to
-   back transfers run at one per 10 cycles. The requester must wait for
-   ``reg_ack`` and not count cycles.
+5. The request crosses into ``clk`` and the acknowledge crosses back, so
+   the requester must wait for ``reg_ack`` and not count cycles. Outside
+   resets, with ``clk`` at its ``func`` period, a request taken from an
+   idle handshake has ``reg_ack`` sampled high at the seventh rising edge
+   after the one that first samples ``reg_req`` high, and back to back
+   transfers run at one per 10 cycles.
 
 A write takes effect in ``clk`` before its ``reg_ack`` is given. The access
 is made in one ``clk`` cycle, the access cycle. A read returns the register

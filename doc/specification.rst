@@ -126,8 +126,11 @@ are kept.
 
 The ``reg_clk`` side also holds a two-flop synchronized copy of the main
 domain's reset. While that copy is set the port takes no new request and
-gives no acknowledge, so no register transfer completes while the register
-file is in reset.
+gives no acknowledge. The copy rises two or three ``reg_clk`` edges after
+the main domain enters reset, so an acknowledge can still be given in that
+time, but only for an access made before the reset and with the value read
+then. What the requester sees in each phase of a transfer is given in the
+interface specification, section Register transfer and reset.
 
 Minimum length
 --------------
@@ -400,8 +403,24 @@ lane, the ingress register included. Each lane has a two-entry copy queue.
 The copy arbiter takes one record per cycle into the filling set and
 alternates between the lanes when both have one. A lane sends at most one
 copy per cycle and gets no back-pressure from the arbiter, so a copy never
-holds up its lane. The two-entry queues never overflow, which both models
-check.
+holds up its lane.
+
+Every copy is made by an op in D, and only an even slot holds a miss or a
+sweeper op, so a lane makes at most one copy per two cycles and both lanes
+together at most one per cycle, which is the rate of the arbiter. The main
+reset clears both phase counters, so the two lanes' even-slot copies arrive
+in the same cycle and one of them waits a cycle in its queue. The only
+odd-slot copy is made by an update tagged T that coalesces behind an update
+tagged T − 1 of the same instrument at the tick. It finds the entry dirty
+with M = T − 1, while the update ahead of it made no copy. Each lane makes
+at most one such copy per snapshot, and the queues are empty at every
+accepted tick, because the previous snapshot completed with its copy path
+empty. When both lanes make it in the same cycle and then copy in every even
+slot, one queue holds two records until the copies pause. Two entries are
+therefore needed and enough. The lane pipeline model checks
+the queue against a rival lane that may compete for the arbiter in every
+cycle. The snapshot protocol model has no timing and lets D wait for queue
+space instead.
 
 Completion
 ----------
@@ -575,10 +594,14 @@ further samples still show it high. The level falls when the ``clk`` side
 sees the request level fall, which completes the four-phase handshake.
 
 The three extra samples cover a main reset that clears the response and the
-acknowledge level in the same ``clk`` cycle. A capture that raced that clear
-is then undone by the level falling, and the request stays up to be served
-again after the reset. All registers live in the ``clk`` domain, so every
-read is atomic.
+acknowledge level in the same ``clk`` cycle, just after the first
+synchronizer flop has taken the level. The second flop still rises, and the
+first sample can capture a cleared response, or mixed bits if the clear
+meets the capturing edge. The cleared level is seen at the second further
+sample, or at the third if the first flop goes metastable, so ``reg_ack`` is
+not given. The request is still held on the ``reg_clk`` side, so it is
+served again after the reset and its response is captured afresh. All
+registers live in the ``clk`` domain, so every read is atomic.
 
 Control bits reset to disabled. Counters are 32 bits, wrap, and are clocked
 through clock gates whose enable is the increment ORed with the domain's

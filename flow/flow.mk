@@ -21,28 +21,30 @@ ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK
 # stage inputs
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 FLOW_SYNTH_INPUTS := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v)) $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
-  $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_ROOT)/flow/flow.mk
-FLOW_FLOORPLAN_INPUTS := $(FLOW_ROOT)/flow/config.mk $(wildcard $(FLOW_PLATFORM)/openRoad/*.tcl) \
+  $(FLOW_ROOT)/flow/platform/trim_platform.tcl
+FLOW_FLOORPLAN_INPUTS := \
   $(addprefix $(FLOW_SCRIPTS)/,pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl pdn_share.tcl parasitics.tcl) \
   $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
 FLOW_PLACE_INPUTS := $(wildcard $(FLOW_SCRIPTS)/place*.tcl) $(FLOW_SCRIPTS)/scan_stitch.tcl
-FLOW_CTS_INPUTS := $(FLOW_SCRIPTS)/post_cts.tcl
+FLOW_CTS_INPUTS := $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 FLOW_ROUTE_INPUTS := $(wildcard $(FLOW_SCRIPTS)/route*.tcl)
 
 # Each stage has a key: the hash of its own inputs and of the previous stage's key. A key
 # file is written only when its content changes, so a stage reruns when what it reads
-# changes, not when a file is merely touched. Synthesis reads only the config's sections
-# above the floorplan label.
+# changes, not when a file is merely touched. Each stage reads its own section of the
+# config, and synthesis the sections above the floorplan label.
 flow_hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-64)
 flow_config_head = $(shell sed '/^\# floorplan$$/,$$d' $(FLOW_ROOT)/flow/config.mk | sha256sum | cut -c1-64)
+flow_config_section = $(shell sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(FLOW_ROOT)/flow/config.mk | sha256sum | cut -c1-64)
+flow_text_hash = $(shell echo '$(1)' | sha256sum | cut -c1-64)
 flow_write_key = $(shell mkdir -p $(FLOW_STAMPS) && f=$(FLOW_STAMPS)/$(1).key && \
   { [ -f $$f ] && [ "$$(cat $$f)" = "$(2)" ] || echo "$(2)" > $$f; })
 
-FLOW_KEY_SYNTH := $(call flow_hash,$(FLOW_SYNTH_INPUTS))$(flow_config_head)
-FLOW_KEY_FLOORPLAN := $(FLOW_KEY_SYNTH)$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS))
-FLOW_KEY_PLACE := $(FLOW_KEY_FLOORPLAN)$(call flow_hash,$(FLOW_PLACE_INPUTS))
-FLOW_KEY_CTS := $(FLOW_KEY_PLACE)$(call flow_hash,$(FLOW_CTS_INPUTS))
-FLOW_KEY_ROUTE := $(FLOW_KEY_CTS)$(call flow_hash,$(FLOW_ROUTE_INPUTS))
+FLOW_KEY_SYNTH := $(call flow_hash,$(FLOW_SYNTH_INPUTS))$(flow_config_head)$(call flow_text_hash,$(FLOW_SYNTH_DONT_USE))
+FLOW_KEY_FLOORPLAN := $(FLOW_KEY_SYNTH)$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS))$(call flow_config_section,floorplan,placement)$(call flow_text_hash,$(FLOW_DONT_USE))
+FLOW_KEY_PLACE := $(FLOW_KEY_FLOORPLAN)$(call flow_hash,$(FLOW_PLACE_INPUTS))$(call flow_config_section,placement,clock tree)
+FLOW_KEY_CTS := $(FLOW_KEY_PLACE)$(call flow_hash,$(FLOW_CTS_INPUTS))$(call flow_config_section,clock tree,routing)
+FLOW_KEY_ROUTE := $(FLOW_KEY_CTS)$(call flow_hash,$(FLOW_ROUTE_INPUTS))$(call flow_config_section,routing,end)
 
 $(call flow_write_key,synth,$(shell echo $(FLOW_KEY_SYNTH) | sha256sum | cut -c1-64))
 $(call flow_write_key,floorplan,$(shell echo $(FLOW_KEY_FLOORPLAN) | sha256sum | cut -c1-64))
@@ -53,7 +55,7 @@ $(call flow_write_key,route,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1
 $(call flow_write_key,final,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
 
 # stages, each leaving its databases in FLOW_RESULTS
-$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key | build/stamps/platform.done
 	$(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 	cp $< $@
 
@@ -73,8 +75,8 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt
 	cp $< $@
 
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/cts.done
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-route
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done

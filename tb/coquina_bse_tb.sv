@@ -1658,6 +1658,9 @@ module coquina_bse_tb;
     end
   end
 
+  `include "copy_load_test.svh"
+  `include "register_reset_test.svh"
+
   initial begin : main
     real period_ns = 1.111;
     void'($value$plusargs("test=%s", test_name));
@@ -1687,6 +1690,8 @@ module coquina_bse_tb;
       "regs": test_regs();
       "resets": test_resets();
       "enables": test_enables();
+      "copyload": test_copy_load();
+      "regreset": test_register_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_model();

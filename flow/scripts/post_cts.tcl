@@ -1,12 +1,169 @@
 # Port budgets count from the built tree, so timing is repaired here against the SDC read
 # again with propagated clocks, rather than in the stock step before the tree is final.
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+proc pin_arrival { pin } {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc register_latency { clock_name } {
+  set total 0.0
+  set count 0
+  set low 1e9
+  set high -1e9
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set arrival [pin_arrival $pin]
+    set total [expr { $total + $arrival }]
+    set low [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+    incr count
+  }
+  return [list [expr { $total / $count }] $low $high $count]
+}
+
+lassign [register_latency clk] register_mean register_low register_high register_count
+utl::info FLW 931 [format "clk registers: %d, latency mean %.1f, min %.1f, max %.1f" \
+  $register_count $register_mean $register_low $register_high]
+
+# macro clock taps
+# The macros' clock pins are clocked about 60 ps ahead of the register mean, which covers
+# their 55 ps hold and moves the same time from the write paths to the read paths.
+set macro_lead 60.0
+set macro_target [expr { $register_mean - $macro_lead }]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# one tap per book column (side of a lane) and per snapshot pair (slice)
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst findITerm clk] getNet] != "NULL" } {
+    continue
+  }
+  set inst_name [$inst getName]
+  if { [regexp {lane(\d+)} $inst_name -> lane] && [regexp {g_macro\\?\[(\d+)} $inst_name -> index] } {
+    set key "book_lane${lane}_side[expr { $index / 4 }]"
+  } elseif { [regexp {g_slice\\?\[(\d+)} $inst_name -> slice] } {
+    set key "snapshot_slice${slice}"
+  } else {
+    utl::error FLW 932 "cannot group macro $inst_name"
+  }
+  dict lappend groups $key [[$block findInst $inst_name] findITerm clk]
+}
+
+# candidate taps: outputs of the buffers ahead of every clock gate, found by walking the
+# tree from the clock port through buffers only
+set candidates {}
+set queue [list [[$block findBTerm clk] getNet]]
+while { [llength $queue] > 0 } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if { [$output getNet] == "NULL" } {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    lappend candidates [list [$output getNet] [pin_arrival [get_pins [$inst getName]/Y]] $x $y]
+    lappend queue [$output getNet]
+  }
+}
+utl::info FLW 933 "[llength $candidates] clk tree nets can serve as taps"
+
+proc pick_tap { candidates target x y } {
+  # a tap costs its arrival error plus 0.1 ps per um of wire to the group
+  set best {}
+  set best_cost 1e12
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach candidate $candidates {
+    lassign $candidate net arrival cx cy
+    set distance [expr { (abs($cx - $x) + abs($cy - $y)) / double($dbu) }]
+    set cost [expr { abs($arrival - $target) + 0.1 * $distance }]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tap_delay 30.0
+set tap_nets [dict create]
+foreach key [dict keys $groups] {
+  set sum_x 0
+  set sum_y 0
+  set iterms [dict get $groups $key]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr { $sum_x / [llength $iterms] }]
+  set y [expr { $sum_y / [llength $iterms] }]
+
+  set tap [pick_tap $candidates [expr { $macro_target - $tap_delay }] $x $y]
+  set buffer [odb::dbInst_create $block $tap_master "clk_macro_tap_$key"]
+  $buffer setLocation [expr { $x - [$tap_master getWidth] / 2 }] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $tap 0]
+  set tap_net [odb::dbNet_create $block "clk_macro_$key"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tap_net
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  dict set tap_nets $key [list $buffer $tap]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# the buffer delay of each group is known now, so each tap is chosen once more with it
+dict for {key value} $tap_nets {
+  lassign $value buffer tap
+  set iterms [dict get $groups $key]
+  set arrival 0.0
+  foreach iterm $iterms {
+    set arrival [expr { $arrival + [pin_arrival [get_pins "[[$iterm getInst] getName]/clk"]] }]
+  }
+  set arrival [expr { $arrival / [llength $iterms] }]
+  set delay [expr { $arrival - [lindex $tap 1] }]
+  lassign [$buffer getLocation] x y
+  set better [pick_tap $candidates [expr { $macro_target - $delay }] $x $y]
+  if { [lindex $better 0] != [lindex $tap 0] } {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $better 0]
+  }
+}
+estimate_parasitics -placement
+
+dict for {key value} $tap_nets {
+  set iterms [dict get $groups $key]
+  set low 1e9
+  set high -1e9
+  foreach iterm $iterms {
+    set arrival [pin_arrival [get_pins "[[$iterm getInst] getName]/clk"]]
+    set low [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+  }
+  utl::info FLW 934 [format "%s: %d macros, clock %.1f to %.1f, target %.1f" \
+    $key [llength $iterms] $low $high $macro_target]
+}
 report_clock_skew
 
-# Scan hops between the gated and the free clock branches need many hold buffers
-# until the tree balances them, and the stock limit of 20% stops the repair.
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+lassign [register_latency clk] register_mean register_low register_high register_count
+utl::info FLW 935 [format "after repair, clk registers: latency mean %.1f, min %.1f, max %.1f" \
+  $register_mean $register_low $register_high]
+report_clock_skew
