@@ -215,6 +215,11 @@ the main reset, which drops ``snap_valid`` at once (see Resets).
 ``snap_ready`` may change at any time. While ``snap_valid`` is low,
 ``snap_data`` and ``snap_header`` carry no meaning.
 
+While ``snap_ready`` stays high, a drain offers its record beats in
+consecutive cycles, from the first record beat of the snapshot to its last
+beat. Between the header beat and the first record beat there can be cycles
+without a beat.
+
 The accepted tick that closes epoch S opens snapshot S. Snapshot S holds
 every instrument that received at least one update (not dropped) belonging
 to epoch S, with its record after all updates of epochs up to S and none of
@@ -270,7 +275,8 @@ Handshake
 ---------
 
 1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
-   ``reg_wdata``, and holds all four stable until ``reg_ack``.
+   ``reg_wdata``. It holds ``reg_req`` high until ``reg_ack``, and the other
+   three stable until the request is taken (see below).
 2. ``reg_ack`` is high for exactly one ``reg_clk`` cycle per request.
    ``reg_rdata`` is valid in that cycle and is 0 for a write. In other
    cycles ``reg_rdata`` carries no meaning.
@@ -286,6 +292,16 @@ Handshake
    idle handshake has ``reg_ack`` sampled high at the seventh rising edge
    after the one that first samples ``reg_req`` high, and back to back
    transfers run at one per 10 cycles.
+
+The port samples ``reg_write``, ``reg_addr`` and ``reg_wdata`` only at the
+rising edge that takes the request, and serves the request with those
+values, also when a main reset makes it serve the request again. Outside
+resets, a request is taken at the first rising edge that samples ``reg_req``
+high, or at the third rising edge after the one that samples the previous
+``reg_ack`` high if that comes later. From the cycle after the take the
+requester may change the three fields. While a reset is in progress the
+take edge cannot be told at the port, so a request raised then keeps its
+fields stable until ``reg_ack``.
 
 A write takes effect in ``clk`` before its ``reg_ack`` is given. The access
 is made in one ``clk`` cycle, the access cycle. A read returns the register

@@ -681,13 +681,16 @@ Floorplan
 
 The die is L-shaped. Its bounding box is twice as wide as it is tall, and
 the chip's timestamp unit fills a north-east notch of about 30% of the box.
-The plan's first estimate was a box of 364 x 182 um. The first synthesis
-gave about 7,760 um² of standard cells (about 51,800 cells, 14,900 of them
-flops), and the outline was sized from it for 52% utilization of the core.
-The box is 378 x 189 um with the notch from x = 126 to 378 and y = 104 to
-189, which is 30.0% of the box. The L has 50,022 um², and its core, inside
-a 2.16 um margin, has 47,577 um², which cells and macros fill to 52.1%. The
-outline is fixed at RTL freeze. The notch carries no rows, grid or routing.
+The plan's first estimate was a box of 364 x 182 um. The outline is sized
+from the synthesized netlist of the frozen RTL (``FWD_DEPTH`` = 2): 48,441
+cells, 13,885 of them flops, with a Liberty area of 24,163 um² including the
+macros. By placement footprint the cells and macros take 24,644 um². The die
+is fixed at a box of 378 x 189 um with the notch from x = 126 to 378 and
+y = 104 to 189, which is 30.0% of the box. The L has 50,022 um², and its
+core, inside a 2.16 um margin, has 47,577 um², which cells and macros fill to
+51.8%. The next smaller box on the same grid (373.68 x 186.84 um) starts at
+53.0%, so this is the outline nearest the 52% target. The notch carries no
+rows, grid or routing.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -769,11 +772,19 @@ Clock tree and scan
 ===================
 
 ``clk`` enters on the south edge below the centroid of the L and drives one
-tree over registers, clock gates and macros. The macros' clock pins are
-taken off the default macro tree and hung from a tap about 60 ps ahead of
-the register mean. That covers the macros' 55 ps
-derated hold and gives the read paths 60 ps more setup time. ``reg_clk`` has
-its own small tree.
+tree over registers and clock gates. The macros' clock pins are taken off
+the clock net before the tree is built, because the tree builder would
+otherwise put them on its macro tree and delay the registers to match. After
+the tree, each book column (four macros) and each snapshot pair (two
+macros) gets one buffer, driven from the tree net whose arrival comes
+nearest a target 60 ps ahead of the register mean. That covers the macros'
+55 ps derated hold and gives the read paths 60 ps more setup time.
+``reg_clk`` has its own small tree.
+
+The tree builder treats the 549 clock gates as macro sinks, clusters them
+within 50 um, and balances their subtrees against the ungated registers
+with delay buffers. Clock wires are estimated on M5 while the tree is built
+and routed on M4 to M7.
 
 Clock gates are explicit ``bse_clock_gate`` instances on wide enabled
 registers (window entries, copy queue entries, order table rows, drain

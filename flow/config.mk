@@ -67,4 +67,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # routing
+# clock nets on M4 to M7, as estimated for the tree
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
 export SKIP_REPORT_METRICS = 0

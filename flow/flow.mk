@@ -27,7 +27,7 @@ FLOW_FLOORPLAN_INPUTS := \
   $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
 FLOW_PLACE_INPUTS := $(wildcard $(FLOW_SCRIPTS)/place*.tcl) $(FLOW_SCRIPTS)/scan_stitch.tcl
 FLOW_CTS_INPUTS := $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl
-FLOW_ROUTE_INPUTS := $(wildcard $(FLOW_SCRIPTS)/route*.tcl)
+FLOW_ROUTE_INPUTS := $(FLOW_SCRIPTS)/post_grt.tcl
 
 # Each stage has a key: the hash of its own inputs and of the previous stage's key. A key
 # file is written only when its content changes, so a stage reruns when what it reads
@@ -75,8 +75,9 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-grt
 	cp $< $@
 
+# detailed routing is most of the run, so it gets twelve threads, pinned like the rest
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done

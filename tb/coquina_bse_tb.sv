@@ -1660,6 +1660,7 @@ module coquina_bse_tb;
 
   `include "copy_load_test.svh"
   `include "register_reset_test.svh"
+  `include "port_detail_test.svh"
 
   initial begin : main
     real period_ns = 1.111;

@@ -141,9 +141,8 @@
         || regreset_outcomes[1][1] == 0 || regreset_outcomes[1][0] == 0)
       fail("the sweep did not reach both sides of the reset for reads and writes");
 
+    // port details, drain rate and fields changed after the take
     wait_init();
     write_ctrl(4'hF);
-    mixed_traffic();
-    quiesce();
-    check_registers(1);
+    port_detail_checks();
   endtask
