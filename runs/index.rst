@@ -71,3 +71,13 @@ records below give the cause and the fix of each run that decided something.
      - not run
      - +4.8% in hold buffers
      - `Run 5 <run05_clock_tree_skew.rst>`_
+   * - 6
+     - as run 5 (frozen RTL)
+     - clock tree; global route stopped in hold repair
+     - -6.8 before repair, 0 after
+     - 0 after repair
+     - +15 margin met, 11,749 hold buffers; 1,820 misses at global route
+     - 0
+     - not run
+     - 27,221 (after the tree)
+     - `Run 6 <run06_macro_taps.rst>`_

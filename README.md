@@ -16,54 +16,65 @@ notch lies outside the die, and the macros are outlined).
 
 ## Status
 
-**Not signed off.** The RTL, testbench, models, constraints, floorplan, power
-grid, scan and placement are in place. The whole flow to GDS and a whole
-`signoff run` have not yet completed; see the table and the open items below.
+**Not signed off.** RTL is frozen (see below). The RTL, testbench, models,
+constraints, floorplan, power grid, scan, placement and clock tree are in
+place; routing, GDS and the whole `signoff run` are the open steps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained update rate | at least 600 M updates/s | 600 M updates/s (offered load met, no backlog) | bench `test=workload`, signoff `--only bench` |
 | Snapshot complete after its tick | at most 1,024 cycles | 377 cycles | bench `test=workload` |
 | Largest lane split | stated in the specification (9:7) | 600 M updates/s, 373 cycles at 9:7 | bench `test=split` |
-| Function | every bench run passes | 10 of 10 runs pass | signoff `--only lock,design,bench` |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 2 survivors listed below | signoff `--only mutants` |
-| Cells | about 47,000 | 48,441 (44,087 without buffers and ties) | synthesis, `FWD_DEPTH` = 2 |
-| Starting utilization | 52% | 51.8% of the L-shaped core (47,577 um2) | floorplan, run 5 |
+| Function | every bench run passes | 12 of 12 runs pass | signoff `--only lock,design,bench` |
+| Coverage | 90% of lines and branches | 100% and 100% (477 lines, 220 branches) | signoff `--only coverage`, also in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | signoff `--only mutants` |
+| Cells | about 47,000 | 48,441 (44,087 without buffers and ties) | synthesis of the frozen RTL, `FWD_DEPTH` = 2 |
+| Starting utilization | 52% | 51.8% of the L-shaped core (47,577 um2) | floorplan, run 6 |
 | Strap share of M6 and M7 tracks | at most 25% | 14.2% and 12.2% (flow's cut line); 14.4% and 11.7% of track length (own check) | power grid, run 5 |
 | Placed setup at SS, ideal clocks | within 56 ps | `func` WNS 0, TNS 0; `shift` WNS 0, TNS 0 | placement, run 5 |
-| Setup after the clock tree, SS | WNS 0 | WNS -445 ps, TNS -13.8 ns, 280 ps of skew | clock tree, run 5 |
-| Hold after the clock tree | 8 ps plus margin | met with 13,584 hold buffers | clock tree, run 5 |
+| Register clock latency at SS | balanced tree | mean 471 ps, spread 114 ps (run 5: about 580 and 280) | clock tree, run 6 |
+| Setup after the clock tree, SS | WNS 0 | one endpoint at -6.8 ps before repair, met after it | clock tree, run 6 |
+| Hold after the clock tree | 8 ps plus margin | 15 ps margin met with 11,749 hold buffers | clock tree, run 6 |
 | SLVT share | at most 35% | 0.0% on the placed database | `tests/check_vt_share.py`, run 5 |
-| Global-route overflow | none | 0 (17% of the resources used) | global-route trial on run 2's placement |
-| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,257 plus 59 flops; shift simulation passes | placement, `tests/scan_shift` |
+| Global-route overflow | none | 0 (21% of the resources used) | global route, run 6 |
+| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation passes on the placed netlist | placement, `tests/scan_shift` |
 | Routing, DRC, LVS, IR drop, GDS layers, timing with extracted parasitics | see the specification | not yet measured | open |
 
-The figures come from the commit that last changed this table; each run's
-record under `runs/` gives its inputs. `make ci` passed 6 of 6 steps on a
-clean clone of that commit (the floorplan step after its path fix).
+The figures come from commit e132dbb and the runs it names; each run's
+record under `runs/` gives its inputs.
+
+## RTL freeze
+
+The RTL is frozen at commit e132dbb. The outline was sized from its
+synthesized netlist and is fixed: a bounding box of 378 x 189 um with the
+north-east notch from (126, 104) to (378, 189), 30.0% of the box; the L has
+50,022 um2 and its core 47,577 um2, which the synthesized cells and macros
+fill to 51.8%. From here an RTL change needs a reason from a report, a
+review or a failing test, recorded under `runs/`.
 
 ## Closed
 
-- Specification, interface and review table in `doc/`.
+- Specification, interface and review table in `doc/`, with the second
+  review's cases R11 (main reset during a register acknowledge) and R12
+  (copy queue load at a tick), each covered by a bench run.
 - Murphi models of the snapshot protocol and the lane pipeline (`make model`).
 - RTL of every unit and the top, with the six-cycle write-back assertion.
-- Self-checking testbench with its own reference model, ten runs.
+- Self-checking testbench with its own reference model, twelve runs.
 - Seven-metal platform trim, constraints for `func` and `shift`, L-shaped
   polygon floorplan, macro and pin placement, power grid, scan swap and stitch.
+- Clock tree with the macros hung from taps ahead of the register mean.
 
 ## Open
 
-- Clock tree: the tree builder puts the 549 clock gates with the macros on one
-  tree and balances the registers against it with delay buffers, which gives
-  about 580 ps of latency and 280 ps of skew (run 5). Hold then needs 13,584
-  buffers and setup misses by 445 ps. The macros' clock pins are to come off
-  the tree and hang from an early tap, with the gates on the register tree.
+- Hold at global route: the tree's branch nets over the snapshot strip are
+  slower with routed wires than estimated, and the stock hold repair spun on
+  one endpoint (-60.9 ps) for over 1,000 iterations (run 6). Repair now runs
+  in its own hook with a bounded buffer share.
 - Routing, GDS, the whole `signoff run`, the own checks on the final database
-  (SLVT share, GDS layers, strap share), IR drop, RTL freeze.
-- Mutant survivors: the register port's field capture with `take` stuck at 1
-  (changes nothing under the port protocol) and an inverted clock on one
-  order-table row gate (no effect in a zero-delay simulation).
+  (SLVT share, GDS layers, strap share, scan shift), IR drop.
+- Mutant survivor: an inverted clock on one order-table row gate, which
+  loads the same values half a cycle early and changes no output in any
+  legal sequence.
 
 ## Use
 
