@@ -81,3 +81,13 @@ records below give the cause and the fix of each run that decided something.
      - not run
      - 27,221 (after the tree)
      - `Run 6 <run06_macro_taps.rst>`_
+   * - 7
+     - as run 6
+     - global route with setup repair only, then detailed route
+     - +9.8 (global route)
+     - 0 (global route)
+     - -63.7 (global route, not repaired)
+     - 0
+     - see the record
+     - see the record
+     - `Run 7 <run07_route.rst>`_

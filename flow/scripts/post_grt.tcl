@@ -1,12 +1,11 @@
-# Timing is repaired here rather than in the stock step, whose hold repair kept adding
-# buffers for over 1,000 iterations without moving its worst endpoint. The iteration
-# limit does not stop that loop, so the buffer share bounds it: by 3% of the instances
-# the hold TNS had fallen from -4.2 ns to under -0.6 ns and moved no further.
+# Setup is repaired here, and hold only after the tree. The stock hold repair at this
+# stage spun on one endpoint (-60.9 ps) for over 1,000 iterations, and neither an
+# iteration limit nor a 3% buffer share ended the loop, so the remaining hold misses
+# are left to an ECO on the routed database.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 3
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
