@@ -52,3 +52,21 @@ parasitics):
    * - Antenna violations
      - not run
      - 0 nets, 0 pins
+
+Detailed routing runs on twelve pinned threads. Its first pass left 27,485
+markers, most of them on M2 and M3 (end-of-line keep-out 6,504 on M2,
+shorts 2,038 on M2, corner spacing 2,488 on M3), with 683,136 um of wire
+and 748,338 vias:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 27485.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2038     93    748     12    251     13    110      9    126      0      0
+   eolKeepOut           0   6504      0    840      0    424      0     48      0     27      0      0
+   [INFO DRT-0267] cpu time = 03:36:06, elapsed time = 00:21:30, memory = 11497.26 (MB), peak = 12196.15 (MB)
+
+Where the markers lie was not read (the router writes its report every fifth
+pass), and the run had not converged when this record was written. Not run:
+the final report, GDS, the own checks on the final database and the whole
+sign-off run.

@@ -11,14 +11,16 @@ macros and 8 `fakeram_256x128` snapshot-buffer macros on an L-shaped outline.
 
 ![Placed coquina_bse](runs/layout.png)
 
-The picture is the placed database of run 5 (378 x 189 um; the north-east
+The picture is the placed database of run 5, since no routed database exists yet (378 x 189 um; the north-east
 notch lies outside the die, and the macros are outlined).
 
 ## Status
 
 **Not signed off.** RTL is frozen (see below). The RTL, testbench, models,
-constraints, floorplan, power grid, scan, placement and clock tree are in
-place; routing, GDS and the whole `signoff run` are the open steps.
+constraints, floorplan, power grid, scan, placement, clock tree and global
+route are in place. Detailed routing of run 7 had 27,485 markers after its
+first pass and had not converged when these figures were taken, so there is
+no GDS yet and the whole `signoff run` has not been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,12 +38,16 @@ place; routing, GDS and the whole `signoff run` are the open steps.
 | Setup after the clock tree, SS | WNS 0 | one endpoint at -6.8 ps before repair, met after it | clock tree, run 6 |
 | Hold after the clock tree | 8 ps plus margin | 15 ps margin met with 11,749 hold buffers | clock tree, run 6 |
 | SLVT share | at most 35% | 0.0% on the placed database | `tests/check_vt_share.py`, run 5 |
-| Global-route overflow | none | 0 (21% of the resources used) | global route, run 6 |
+| Global-route overflow | none | 0 (21.3% of the resources used), 0 antenna faults | global route, run 7 |
+| Setup at global route, both corners | WNS 0 | WNS +9.8 ps, TNS 0 | global route, run 7 |
+| Hold at global route, both corners | 8 ps | WNS -63.7 ps, not repaired at this stage | global route, run 7 |
 | Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation passes on the placed netlist | placement, `tests/scan_shift` |
-| Routing, DRC, LVS, IR drop, GDS layers, timing with extracted parasitics | see the specification | not yet measured | open |
+| Detailed routing | no marker | 27,485 markers after the first of up to 64 passes (mostly M2 and M3 end-of-line and spacing) | detailed route, run 7, not finished |
+| DRC, LVS, IR drop, GDS layers, timing with extracted parasitics | see the specification | not yet measured | open |
 
-The figures come from commit e132dbb and the runs it names; each run's
-record under `runs/` gives its inputs.
+The figures come from commit 862d32b (flow scripts) on the frozen RTL of
+e132dbb, and the runs they name; each run's record under `runs/` gives its
+inputs. `signoff/pending` lists the open items of the project's own checks.
 
 ## RTL freeze
 
@@ -67,11 +73,16 @@ review or a failing test, recorded under `runs/`.
 ## Open
 
 - Hold at global route: the tree's branch nets over the snapshot strip are
-  slower with routed wires than estimated, and the stock hold repair spun on
-  one endpoint (-60.9 ps) for over 1,000 iterations (run 6). Repair now runs
-  in its own hook with a bounded buffer share.
-- Routing, GDS, the whole `signoff run`, the own checks on the final database
-  (SLVT share, GDS layers, strap share, scan shift), IR drop.
+  slower with routed wires than estimated. Hold repair at global route
+  stalled at a TNS of -0.58 ns in three attempts, and no limit of the repair
+  ended its loop (runs 6, 7), so global route repairs setup only and the
+  hold misses (-63.7 ps) are left for an ECO on the routed database. The
+  lasting fix is a tree whose branch buffers stay on their branch points
+  over the snapshot strip.
+- Detailed routing (run 7): 27,485 markers after the first pass, mostly on
+  M2 and M3; not yet converged or read.
+- GDS, the whole `signoff run`, the own checks on the final database (SLVT
+  share, GDS layers, strap share, scan shift), IR drop, `make views`.
 - Mutant survivor: an inverted clock on one order-table row gate, which
   loads the same values half a cycle early and changes no output in any
   legal sequence.
