@@ -66,6 +66,14 @@ and 748,338 vias:
    eolKeepOut           0   6504      0    840      0    424      0     48      0     27      0      0
    [INFO DRT-0267] cpu time = 03:36:06, elapsed time = 00:21:30, memory = 11497.26 (MB), peak = 12196.15 (MB)
 
+The second pass brought them to 4,870, still mostly on M2 and M3 (end-of-line
+keep-out 1,386 on M2, spacing 557 and corner spacing 546 on M3):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 4870.
+   [INFO DRT-0267] cpu time = 03:54:52, elapsed time = 00:23:12, memory = 12324.59 (MB), peak = 13159.39 (MB)
+
 Where the markers lie was not read (the router writes its report every fifth
 pass), and the run had not converged when this record was written. Not run:
 the final report, GDS, the own checks on the final database and the whole

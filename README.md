@@ -18,8 +18,9 @@ notch lies outside the die, and the macros are outlined).
 
 **Not signed off.** RTL is frozen (see below). The RTL, testbench, models,
 constraints, floorplan, power grid, scan, placement, clock tree and global
-route are in place. Detailed routing of run 7 had 27,485 markers after its
-first pass and had not converged when these figures were taken, so there is
+route are in place. Detailed routing of run 7 went from 27,485 markers after
+its first pass to 4,870 after its second and had not converged when these
+figures were taken, so there is
 no GDS yet and the whole `signoff run` has not been made.
 
 | Target | Specification | Measured | Run |
@@ -42,7 +43,7 @@ no GDS yet and the whole `signoff run` has not been made.
 | Setup at global route, both corners | WNS 0 | WNS +9.8 ps, TNS 0 | global route, run 7 |
 | Hold at global route, both corners | 8 ps | WNS -63.7 ps, not repaired at this stage | global route, run 7 |
 | Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation passes on the placed netlist | placement, `tests/scan_shift` |
-| Detailed routing | no marker | 27,485 markers after the first of up to 64 passes (mostly M2 and M3 end-of-line and spacing) | detailed route, run 7, not finished |
+| Detailed routing | no marker | 27,485 markers after the first of up to 64 passes, 4,870 after the second (mostly M2 and M3 end-of-line and spacing) | detailed route, run 7, not finished |
 | DRC, LVS, IR drop, GDS layers, timing with extracted parasitics | see the specification | not yet measured | open |
 
 The figures come from commit 862d32b (flow scripts) on the frozen RTL of
@@ -79,8 +80,8 @@ review or a failing test, recorded under `runs/`.
   hold misses (-63.7 ps) are left for an ECO on the routed database. The
   lasting fix is a tree whose branch buffers stay on their branch points
   over the snapshot strip.
-- Detailed routing (run 7): 27,485 markers after the first pass, mostly on
-  M2 and M3; not yet converged or read.
+- Detailed routing (run 7): 27,485 markers after the first pass and 4,870
+  after the second, mostly on M2 and M3; not yet converged or read.
 - GDS, the whole `signoff run`, the own checks on the final database (SLVT
   share, GDS layers, strap share, scan shift), IR drop, `make views`.
 - Mutant survivor: an inverted clock on one order-table row gate, which
