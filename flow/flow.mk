@@ -18,6 +18,17 @@ ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
   PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(FLOW_SDC)
 
+# The hold ECO on the routed database (flow/scripts/eco_hold.tcl): a delay cell in front
+# of each endpoint whose hold slack with extracted parasitics is under the margin (ps), so
+# long as its setup slack keeps ECO_SETUP_KEEP (ps); at most ECO_HOLD_PASSES passes, and
+# at most ECO_DRT_END_ITER passes of the detailed router.
+FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=12 ECO_SETUP_KEEP=20 ECO_HOLD_PASSES=4 ECO_DRT_END_ITER=20
+# The ECO is off for now: its insertion session works (run 7: 1,065 delay cells, every
+# endpoint at 12 ps or more), but the detailed router, given the routed database with the
+# touched nets' wires removed, counted about a million markers in its first pass, so the
+# final stage takes the routed database as it is. With the ECO off, its stage only copies.
+FLOW_ECO_ENABLE := 0
+
 # stage inputs
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 FLOW_SYNTH_INPUTS := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v)) $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
@@ -45,6 +56,7 @@ FLOW_KEY_FLOORPLAN := $(FLOW_KEY_SYNTH)$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS)
 FLOW_KEY_PLACE := $(FLOW_KEY_FLOORPLAN)$(call flow_hash,$(FLOW_PLACE_INPUTS))$(call flow_config_section,placement,clock tree)
 FLOW_KEY_CTS := $(FLOW_KEY_PLACE)$(call flow_hash,$(FLOW_CTS_INPUTS))$(call flow_config_section,clock tree,routing)
 FLOW_KEY_ROUTE := $(FLOW_KEY_CTS)$(call flow_hash,$(FLOW_ROUTE_INPUTS))$(call flow_config_section,routing,end)
+FLOW_KEY_ECO := $(FLOW_KEY_ROUTE)$(call flow_hash,$(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl)$(call flow_text_hash,$(FLOW_ECO_SETTINGS) $(FLOW_ECO_ENABLE))
 
 $(call flow_write_key,synth,$(shell echo $(FLOW_KEY_SYNTH) | sha256sum | cut -c1-64))
 $(call flow_write_key,floorplan,$(shell echo $(FLOW_KEY_FLOORPLAN) | sha256sum | cut -c1-64))
@@ -52,7 +64,8 @@ $(call flow_write_key,place,$(shell echo $(FLOW_KEY_PLACE) | sha256sum | cut -c1
 $(call flow_write_key,cts,$(shell echo $(FLOW_KEY_CTS) | sha256sum | cut -c1-64))
 $(call flow_write_key,grt,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
 $(call flow_write_key,route,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
-$(call flow_write_key,final,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
+$(call flow_write_key,eco,$(shell echo $(FLOW_KEY_ECO) | sha256sum | cut -c1-64))
+$(call flow_write_key,final,$(shell echo $(FLOW_KEY_ECO)$(call flow_hash,$(FLOW_SCRIPTS)/pre_final.tcl) | sha256sum | cut -c1-64))
 
 # stages, each leaving its databases in FLOW_RESULTS
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key | build/stamps/platform.done
@@ -80,17 +93,31 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 	$(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
+# the ECO starts from the filled route of the stage before, so that it can run again
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
+ifeq ($(FLOW_ECO_ENABLE),1)
+	$(ORFS) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	$(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+else
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+endif
 	cp $< $@
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/eco.done
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' PRE_FINAL_REPORT_TCL=$(FLOW_SCRIPTS)/pre_final.tcl do-finish do-gds
+	cp $< $@
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
 flow-place: $(FLOW_STAMPS)/place.done
 flow-cts: $(FLOW_STAMPS)/cts.done
 flow-grt: $(FLOW_STAMPS)/grt.done
 flow-route: $(FLOW_STAMPS)/route.done
+flow-eco: $(FLOW_STAMPS)/eco.done
 flow-final: $(FLOW_STAMPS)/final.done
 
 # floorplan targets held against the placed database
