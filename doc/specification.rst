@@ -93,7 +93,11 @@ The two clocks are asynchronous in both modes. Every signal that crosses
 between them passes a two-flop synchronizer (``bse_sync``), or is a data
 field held stable while a synchronized level qualifies it. Setup uncertainty
 is 30 ps and hold uncertainty 8 ps on both clocks in both modes. Timing is
-signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF; the
+sign-off run times both modes at SS, TT and FF. The block is a single level
+with no hardened partition inside it, so its sign-off timing is already
+flat: every path is timed through the final netlist with its own extracted
+parasitics, and no timing view of a sub-block stands in for one.
 
 The mode is set by ``scan_en``. In ``func`` (``scan_en`` low) the block runs
 normally. In ``shift`` (``scan_en`` high) the scan chains shift, every clock

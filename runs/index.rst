@@ -83,11 +83,11 @@ records below give the cause and the fix of each run that decided something.
      - `Run 6 <run06_macro_taps.rst>`_
    * - 7
      - as run 6
-     - global route with setup repair only, then detailed route
-     - +9.8 (global route)
-     - 0 (global route)
-     - -63.7 (global route, not repaired)
+     - GDS and a whole sign-off run (hold ECO inserted, not routed)
+     - +25.8 (sign-off, SS)
+     - 0 (sign-off)
+     - -57.6 (sign-off, FF; 351 endpoints)
      - 0
-     - see the record
-     - see the record
+     - 12 (abutted macros)
+     - 62,800 logic cells
      - `Run 7 <run07_route.rst>`_

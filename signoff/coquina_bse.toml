@@ -132,3 +132,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# The interface reserves these bits: they are ignored on input and zero on output
+# (interface, sections Update lanes, Snapshot stream and Register map).
+[[allow]]
+what = "constant_output"
+names = [
+  "snap_header[12]", "snap_header[13]", "snap_header[14]", "snap_header[15]"
+]
+reason = "header sideband bits 15:12 are zero by the interface (section Snapshot stream, snap_header table)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "upd0_data[13]", "upd0_data[14]", "upd0_data[15]", "upd0_data[16]", "upd0_data[17]",
+  "upd0_data[18]", "upd0_data[19]", "upd0_data[20]", "upd0_data[21]", "upd0_data[22]",
+  "upd0_data[23]", "upd0_data[24]", "upd0_data[25]", "upd0_data[26]", "upd0_data[27]",
+  "upd0_data[28]", "upd0_data[29]", "upd0_data[30]", "upd0_data[31]", "upd0_data[96]",
+  "upd0_data[97]", "upd0_data[98]", "upd0_data[99]", "upd0_data[100]",
+  "upd0_data[101]", "upd0_data[102]", "upd0_data[103]", "upd0_data[104]",
+  "upd0_data[105]", "upd0_data[106]", "upd0_data[107]", "upd0_data[108]",
+  "upd0_data[109]", "upd0_data[110]", "upd0_data[111]", "upd0_data[112]",
+  "upd0_data[113]", "upd0_data[114]", "upd0_data[115]", "upd0_data[116]",
+  "upd0_data[117]", "upd0_data[118]", "upd0_data[119]", "upd0_data[120]",
+  "upd0_data[121]", "upd0_data[122]", "upd0_data[123]", "upd0_data[124]",
+  "upd0_data[125]", "upd0_data[126]", "upd0_data[127]", "upd1_data[13]",
+  "upd1_data[14]", "upd1_data[15]", "upd1_data[16]", "upd1_data[17]", "upd1_data[18]",
+  "upd1_data[19]", "upd1_data[20]", "upd1_data[21]", "upd1_data[22]", "upd1_data[23]",
+  "upd1_data[24]", "upd1_data[25]", "upd1_data[26]", "upd1_data[27]", "upd1_data[28]",
+  "upd1_data[29]", "upd1_data[30]", "upd1_data[31]", "upd1_data[96]", "upd1_data[97]",
+  "upd1_data[98]", "upd1_data[99]", "upd1_data[100]", "upd1_data[101]",
+  "upd1_data[102]", "upd1_data[103]", "upd1_data[104]", "upd1_data[105]",
+  "upd1_data[106]", "upd1_data[107]", "upd1_data[108]", "upd1_data[109]",
+  "upd1_data[110]", "upd1_data[111]", "upd1_data[112]", "upd1_data[113]",
+  "upd1_data[114]", "upd1_data[115]", "upd1_data[116]", "upd1_data[117]",
+  "upd1_data[118]", "upd1_data[119]", "upd1_data[120]", "upd1_data[121]",
+  "upd1_data[122]", "upd1_data[123]", "upd1_data[124]", "upd1_data[125]",
+  "upd1_data[126]", "upd1_data[127]"
+]
+reason = "update word bits 31:13 and 127:96 are reserved and ignored by the interface (section Update lanes, Update word table)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]",
+  "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+  "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+  "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+  "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"
+]
+reason = "the only writable register, CTRL, holds bits 3:0; other bits of a write are ignored (interface, section Register map)"

@@ -9,46 +9,52 @@ carries enables, status and counters. The block is hardened flat in ASAP7 at
 900 MHz on a seven-metal stack (M1 to M7), with 16 `fakeram7_128x64` live-book
 macros and 8 `fakeram_256x128` snapshot-buffer macros on an L-shaped outline.
 
-![Placed coquina_bse](runs/layout.png)
+![Routed coquina_bse](runs/layout.png)
 
-The picture is the placed database of run 5, since no routed database exists yet (378 x 189 um; the north-east
-notch lies outside the die, and the macros are outlined).
+The picture is the final database of run 7 (378 x 189 um; the north-east
+notch lies outside the die).
 
 ## Status
 
-**Not signed off.** RTL is frozen (see below). The RTL, testbench, models,
-constraints, floorplan, power grid, scan, placement, clock tree and global
-route are in place. Detailed routing of run 7 went from 27,485 markers after
-its first pass to 4,870 after its second and had not converged when these
-figures were taken, so there is
-no GDS yet and the whole `signoff run` has not been made.
+**Not signed off.** The whole `signoff run --record` on run 7's GDS ends in
+SIGNOFF FAIL with 24 checks passed and 4 failed (routing, slack, clocks,
+electrical): hold misses (no hold ECO landed), 12 routing markers where
+live-book macros abut, clock-pin slew and one port register's skew, data
+slew on 7 pins and 8 unbuffered scan ports. Setup is met in both modes at
+every corner. RTL is frozen (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained update rate | at least 600 M updates/s | 600 M updates/s (offered load met, no backlog) | bench `test=workload`, signoff `--only bench` |
-| Snapshot complete after its tick | at most 1,024 cycles | 377 cycles | bench `test=workload` |
+| Sustained update rate | at least 600 M updates/s | 600 M updates/s (offered load met, no backlog) | whole sign-off run, bench `test=workload` |
+| Snapshot complete after its tick | at most 1,024 cycles | 377 cycles | whole sign-off run, bench `test=workload` |
 | Largest lane split | stated in the specification (9:7) | 600 M updates/s, 373 cycles at 9:7 | bench `test=split` |
-| Function | every bench run passes | 12 of 12 runs pass | signoff `--only lock,design,bench` |
-| Coverage | 90% of lines and branches | 100% and 100% (477 lines, 220 branches) | signoff `--only coverage`, also in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | signoff `--only mutants` |
-| Cells | about 47,000 | 48,441 (44,087 without buffers and ties) | synthesis of the frozen RTL, `FWD_DEPTH` = 2 |
-| Starting utilization | 52% | 51.8% of the L-shaped core (47,577 um2) | floorplan, run 6 |
-| Strap share of M6 and M7 tracks | at most 25% | 14.2% and 12.2% (flow's cut line); 14.4% and 11.7% of track length (own check) | power grid, run 5 |
-| Placed setup at SS, ideal clocks | within 56 ps | `func` WNS 0, TNS 0; `shift` WNS 0, TNS 0 | placement, run 5 |
-| Register clock latency at SS | balanced tree | mean 471 ps, spread 114 ps (run 5: about 580 and 280) | clock tree, run 6 |
-| Setup after the clock tree, SS | WNS 0 | one endpoint at -6.8 ps before repair, met after it | clock tree, run 6 |
-| Hold after the clock tree | 8 ps plus margin | 15 ps margin met with 11,749 hold buffers | clock tree, run 6 |
-| SLVT share | at most 35% | 0.0% on the placed database | `tests/check_vt_share.py`, run 5 |
-| Global-route overflow | none | 0 (21.3% of the resources used), 0 antenna faults | global route, run 7 |
-| Setup at global route, both corners | WNS 0 | WNS +9.8 ps, TNS 0 | global route, run 7 |
-| Hold at global route, both corners | 8 ps | WNS -63.7 ps, not repaired at this stage | global route, run 7 |
-| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation passes on the placed netlist | placement, `tests/scan_shift` |
-| Detailed routing | no marker | 27,485 markers after the first of up to 64 passes, 4,870 after the second (mostly M2 and M3 end-of-line and spacing) | detailed route, run 7, not finished |
-| DRC, LVS, IR drop, GDS layers, timing with extracted parasitics | see the specification | not yet measured | open |
+| Function | every bench run passes | 16 of 16 items (12 runs) pass; gate-level 24 of 24 on the synthesized and final netlists | whole sign-off run |
+| Coverage | 90% of lines and branches | 100% and 100% (477 lines, 220 branches) | whole sign-off run, also in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | whole sign-off run |
+| Equivalence, RTL match, crossings | proved | equiv 6/6, rtl 6/6, crossings 7/7 pass | whole sign-off run |
+| Cells | about 47,000 | 48,417 synthesized (44,063 without buffers and ties); 62,800 logic cells in the final database | whole sign-off run, `make checks` |
+| Starting utilization | 52% | 51.8% of the L-shaped core (47,577 um2) | floorplan check, run 7 |
+| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` +25.8 / +200.3 / +265.5 ps; `shift` +4.65 / +4.74 / +4.79 ns | whole sign-off run |
+| Hold, SS/TT/FF | 0 | -46.1 / -50.7 / -57.6 ps; 20 / 226 / 351 endpoints, TNS -0.20 / -2.21 / -6.00 ns (both modes) | whole sign-off run, **miss** |
+| Detailed routing | no marker | 12 M4 spacing markers, one at each joint of two abutted live-book macros (64 passes) | run 7, whole sign-off run, **miss** |
+| DRC (kit deck), LVS | clean | pass (145 of 722 windows, as the command samples), LVS 7/7 | whole sign-off run |
+| Clocks | built tree, sharp edges, port registers near the mean | 13 of 16 items: clock-pin slew 74.8 ps on 6 of 13,885 pins at TT (limit 60); one of 571 port registers 56.0 ps off the mean at SS (limit 55.6) | whole sign-off run, **miss** |
+| Electrical | Liberty and SDC limits, port buffers | data slew 341.8 ps on 7 pins at SS (limit 320); 8 scan ports meet logic unbuffered | whole sign-off run, **miss** |
+| Power at 900 MHz (workload) | figure | 143.1 mW (TT, macros at their stated power) | whole sign-off run |
+| Static IR drop | at most 2.5% | pass (flow's own report: 1.37% VDD, 1.27% VSS) | whole sign-off run, run 7 final report |
+| SLVT share | at most 35% | 0.4% (254 of 62,800 cells) | `make checks`, run 7 final |
+| Strap share of M6 and M7 tracks | at most 25% | 14.4% and 11.7% of the track length | `make checks`, run 7 final |
+| GDS layers | nothing above M7 | top metal M7, 23,815,939 shapes | `make checks`, run 7 GDS |
+| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation of the final netlist passes (1,317 bits a chain, 0 wrong) | `make checks`, run 7 final |
 
-The figures come from commit 862d32b (flow scripts) on the frozen RTL of
-e132dbb, and the runs they name; each run's record under `runs/` gives its
-inputs. `signoff/pending` lists the open items of the project's own checks.
+The figures come from run 7 (flow scripts of commit f70315c, frozen RTL of
+e132dbb) and the whole sign-off run on its GDS (signoff 1.6d, `--record`,
+with the configuration of the commit that lands these figures; its main
+figures are in `runs/signoff.csv`). The command reports the die as its
+bounding box (`die_area_um2` 71,442, `core_area_um2` 69,011), not the L
+(50,022 and 47,577 um2, from the floorplan check). Each run's
+record under `runs/` gives its inputs and excerpts. `signoff/pending` lists
+every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -70,20 +76,34 @@ review or a failing test, recorded under `runs/`.
 - Seven-metal platform trim, constraints for `func` and `shift`, L-shaped
   polygon floorplan, macro and pin placement, power grid, scan swap and stitch.
 - Clock tree with the macros hung from taps ahead of the register mean.
+- The flow to GDS (run 7) and a whole `signoff run` on it; in that run
+  function, coverage, mutants, gate-level simulation, equivalence, RTL match,
+  crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners,
+  parasitics, SDC, constraints and exceptions pass. The project's own checks
+  (`make checks`) all pass on the final database.
 
 ## Open
 
-- Hold at global route: the tree's branch nets over the snapshot strip are
-  slower with routed wires than estimated. Hold repair at global route
-  stalled at a TNS of -0.58 ns in three attempts, and no limit of the repair
-  ended its loop (runs 6, 7), so global route repairs setup only and the
-  hold misses (-63.7 ps) are left for an ECO on the routed database. The
-  lasting fix is a tree whose branch buffers stay on their branch points
-  over the snapshot strip.
-- Detailed routing (run 7): 27,485 markers after the first pass and 4,870
-  after the second, mostly on M2 and M3; not yet converged or read.
-- GDS, the whole `signoff run`, the own checks on the final database (SLVT
-  share, GDS layers, strap share, scan shift), IR drop, `make views`.
+Each item is in `signoff/pending` with its figure; run 7's record gives the
+excerpts.
+
+- Hold (`slack`): 351 endpoints at FF, worst -57.6 ps. The hold ECO on the
+  routed database inserts its cells (1,065 delay cells brought every endpoint
+  to 12 ps with extracted parasitics), but its routing session failed, so it
+  is off (`FLOW_ECO_ENABLE` in `flow/flow.mk`). Its routing session now
+  removes every signal wire and keeps the guides; not yet run. The lasting
+  fix is a tree whose branch buffers stay near their loads over the snapshot
+  strip, and smaller trees below the 512 order-row clock gates (each drives
+  three BUFx24 for 8 to 15 flops).
+- Routing: 12 M4 spacing markers where two live-book macros abut (the upper
+  macro's `rd_out[0]` lies 48 nm above its edge). The next floorplan sets the
+  levels 1.08 um apart and mirrors levels 1 and 3.
+- Clocks: 6 clock pins at 74.8 ps of slew at TT (limit 60 ps), and one port
+  register 0.5 ps beyond the skew limit.
+- Electrical: 7 data pins at up to 341.8 ps of slew at SS (limit 320 ps), and
+  8 scan ports meeting logic without a buffer (the flow's port buffering
+  leaves the scan ports out; the next scan stitch buffers them).
+- `make views` has not been run on a final database.
 - Mutant survivor: an inverted clock on one order-table row gate, which
   loads the same values half a cycle early and changes no output in any
   legal sequence.
@@ -96,8 +116,9 @@ review or a failing test, recorded under `runs/`.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models (needs the `rumur` package, about ten minutes) |
 | `make platform` | the seven-metal platform, derived from the installed ASAP7 kit |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow by stage; a stage reruns when its inputs' content changes |
-| `make signoff` | the flow to GDS and a whole `signoff run` |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the flow by stage; a stage reruns when its inputs' content changes (the hold ECO stage is off and only copies) |
+| `make signoff` | the flow to GDS, a whole `signoff run`, and `make checks` |
+| `make checks` | the project's own checks on the final database: SLVT share, GDS layers, strap share, scan shift, four-state reset, floorplan |
 
 `build/` holds everything generated and may be a link to another disk.
 
