@@ -705,9 +705,9 @@ rows, grid or routing.
      - Contents
    * - Lane 0
      - west block, y 94.5 to 187
-     - bid column (MY, pins east) at x 24.2 to 40.9, ask column (R0, pins
-       west) at x 80.9 to 97.6, lane logic, window and epoch table in the
-       40 um channel between, ingress at the west edge
+     - bid column (MY and R180, pins east) at x 24.2 to 40.9, ask column
+       (R0 and MX, pins west) at x 80.9 to 97.6, lane logic, window and
+       epoch table in the 40 um channel between, ingress at the west edge
    * - Lane 1
      - west block, y 2 to 94.5
      - the same
@@ -727,11 +727,17 @@ rows, grid or routing.
      - the output queue beside the east pins
 
 The macros' pins are on their west face in R0, so every column is oriented
-with its pins toward the logic channel it serves. Macros are placed in R0
-and MY only, on the placement site grid in x and on a 2.16 um grid in y,
+with its pins toward the logic channel it serves. Macros lie on the
+placement site grid in x. In y, macros in R0 and MY lie on a 2.16 um grid,
 the least common multiple of the 0.27 um row height and the 48 nm M4 pitch,
-so that every macro pin lies on an M4 track. Each lane column holds four
-21.60 um macros, 86.4 um in all, centred in its half. The four snapshot
+so that every macro pin lies on an M4 track; a macro mirrored about the x
+axis (MX, R180) has its pins on tracks at an odd multiple of 1.08 um, which
+is also on the row grid. Each lane column holds four 21.60 um macros set
+1.08 um apart, 89.64 um in all, centred in its half, with levels 1 and 3
+mirrored about the x axis. Abutted, the macros broke the M4 spacing rule at
+every joint, since each macro's lowest signal pin lies 48 nm above its lower
+edge; with the gaps and the mirroring, those lower edges face a gap and the
+other joints meet upper edge to upper edge. The four snapshot
 pairs repeat at a 57.44 um pitch (two macros, the 14 um channel and the
 10 um gap), starting 7 um east of the inner corner.
 
@@ -799,7 +805,9 @@ stitched by placement after global placement. Chain 11 holds the ``reg_clk``
 registers alone, and chains 0 to 10 hold the ``clk`` registers in about
 equal lengths. No shift path therefore crosses between the clocks, which
 stay asynchronous in ``shift`` and could not time a lockup latch. No chain
-ends on the first flop of a synchronizer. In the RTL, ``scan_out`` is tied
+ends on the first flop of a synchronizer. Each scan port has its own port
+buffer, put in by the stitch, since the flow's port buffering comes before
+the chains give the scan ports their loads. In the RTL, ``scan_out`` is tied
 low and ``scan_in`` is unused, so that RTL, netlist and LEF have the same
 ports.
 

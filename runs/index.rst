@@ -91,3 +91,13 @@ records below give the cause and the fix of each run that decided something.
      - 12 (abutted macros)
      - 62,800 logic cells
      - `Run 7 <run07_route.rst>`_
+   * - 8
+     - as run 7; book macros 1.08 um apart, scan port buffers
+     - global route (trial, six threads)
+     - -0.23 (global route)
+     - -0.23 (global route)
+     - -88.3 (global route, not repaired)
+     - 0
+     - not run
+     - 12,128 hold buffers after the tree
+     - `Run 8 <run08_macro_gaps.rst>`_

@@ -67,7 +67,8 @@ check(len(macros) == 24, f"{len(macros)} macros, expected 24")
 for inst in macros:
     x, y = inst.getLocation()
     name = inst.getName()
-    check(inst.getOrient() in ("R0", "MY"), f"{name} is {inst.getOrient()}")
+    # pins face west (R0, MX) or east (MY, R180); book macros are also mirrored about x
+    check(inst.getOrient() in ("R0", "MY", "MX", "R180"), f"{name} is {inst.getOrient()}")
     check(x % grid == 0 and y % grid == 0, f"{name} is off the manufacturing grid")
     check((x - row_origin_x) % site.getWidth() == 0, f"{name} is off the site grid")
     check((y - row_origin_y) % site.getHeight() == 0, f"{name} is off the row grid")

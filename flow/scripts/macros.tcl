@@ -34,9 +34,11 @@ proc macros_of { master_name } {
   return $found
 }
 
-proc place_at { inst x y orientation } {
+# y_origin 1.08 serves macros mirrored about the x axis, whose pins then lie on M4 tracks
+# at an odd multiple of 1.08 um (four rows and 22.5 M4 pitches from the grid)
+proc place_at { inst x y orientation { y_origin 0.0 } } {
   set x [snap $x $::core_left $::site_width]
-  set y [snap $y 0 $::y_grid]
+  set y [snap $y $y_origin $::y_grid]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
@@ -56,6 +58,15 @@ set bid_x [expr { $core_left + $ingress_width }]
 set ask_x [expr { $bid_x + $book_width + $lane_channel }]
 set middle [expr { ($core_bottom + $core_top) / 2.0 }]
 
+# A column stacks four macros. Each macro's lowest signal pin (rd_out[0] on M4) lies 48 nm
+# above its lower edge, nearer to an abutting neighbour's M4 obstruction than the spacing
+# rule allows, so abutted, each joint left one spacing marker that no routing pass could
+# clear (run 7: 12 markers). The levels are therefore set 1.08 um apart, and levels 1 and
+# 3 are mirrored about the x axis, which keeps their pins on M4 tracks and their edges on
+# the row grid at that offset.
+set book_gap [expr { $::y_grid / 2.0 }]
+set book_column [expr { 4 * $book_height + 3 * $book_gap }]
+
 foreach inst $book_macros {
   set name [$inst getName]
   if { ![regexp {lane(\d+)} $name -> lane] || ![regexp {g_macro\\?\[(\d+)} $name -> entry] } {
@@ -66,17 +77,19 @@ foreach inst $book_macros {
 
   # lane 0 in the upper half, lane 1 in the lower half, each column centred in its half
   if { $lane == 0 } {
-    set column_bottom [expr { ($middle + $core_top) / 2.0 - 2 * $book_height }]
+    set column_bottom [expr { ($middle + $core_top) / 2.0 - $book_column / 2.0 }]
   } else {
-    set column_bottom [expr { ($core_bottom + $middle) / 2.0 - 2 * $book_height }]
+    set column_bottom [expr { ($core_bottom + $middle) / 2.0 - $book_column / 2.0 }]
   }
   set column_bottom [expr { $::y_grid * ceil($column_bottom / $::y_grid) }]
-  set y [expr { $column_bottom + $level * $book_height }]
+  set y [expr { $column_bottom + $level * ($book_height + $book_gap) }]
 
+  # levels 1 and 3 mirrored about the x axis: R0 becomes MX, MY becomes R180
+  set y_origin [expr { $level % 2 ? $book_gap : 0.0 }]
   if { $side == 0 } {
-    place_at $inst $bid_x $y MY
+    place_at $inst $bid_x $y [expr { $level % 2 ? "R180" : "MY" }] $y_origin
   } else {
-    place_at $inst $ask_x $y R0
+    place_at $inst $ask_x $y [expr { $level % 2 ? "MX" : "R0" }] $y_origin
   }
 }
 

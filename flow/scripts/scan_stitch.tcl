@@ -493,3 +493,48 @@ dict for {chain flops} $chains {
   }
 }
 utl::info FLW 951 "scan stitch: [llength $scan_flops] flops in 12 chains of $lengths, [format %.0f [expr { $wire / $dbu }]] um of chain wire, $removed tie cells removed, order in $chain_file"
+
+# Every port meets a buffer first. The flow's port buffering at global placement left the
+# scan ports out (run 7: 8 of the 24 met logic directly, the rest only got repair buffers
+# by chance), so a buffer is put beside each here: scan_in[k] drives only its buffer, and
+# scan_out[k] is driven only by its own. Each starts at its port, and detailed placement
+# legalizes it there.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if { $port_buffer == "NULL" } {
+  utl::error FLW 952 "scan stitch: no BUFx2_ASAP7_75t_L for the scan port buffers"
+}
+# a buffer starts at its port, inside the core, and the global placer moves it from there
+proc scan_place_at_port { block buffer port } {
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2)) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+for { set chain 0 } { $chain < 12 } { incr chain } {
+  # the port keeps its net, whose name the netlist gives the port, and its loads move
+  set input_port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$input_port getNet]
+  set loads_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $loads_net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $loads_net
+  scan_place_at_port $block $buffer $input_port
+
+  set output_port [$block findBTerm "scan_out\[$chain\]"]
+  set chain_net [$output_port getNet]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $output_port disconnect
+  $output_port connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  scan_place_at_port $block $buffer $output_port
+}
+global_connect
+utl::info FLW 953 "scan stitch: 24 scan port buffers added"

@@ -48,7 +48,8 @@ every corner. RTL is frozen (see below).
 | Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation of the final netlist passes (1,317 bits a chain, 0 wrong) | `make checks`, run 7 final |
 
 The figures come from run 7 (flow scripts of commit f70315c, frozen RTL of
-e132dbb) and the whole sign-off run on its GDS (signoff 1.6d, `--record`,
+e132dbb; the committed flow now carries run 8's macro gaps and scan port
+buffers, tried only to global route, see the run 8 record) and the whole sign-off run on its GDS (signoff 1.6d, `--record`,
 with the configuration of the commit that lands these figures; its main
 figures are in `runs/signoff.csv`). The command reports the die as its
 bounding box (`die_area_um2` 71,442, `core_area_um2` 69,011), not the L
@@ -96,13 +97,15 @@ excerpts.
   strip, and smaller trees below the 512 order-row clock gates (each drives
   three BUFx24 for 8 to 15 flops).
 - Routing: 12 M4 spacing markers where two live-book macros abut (the upper
-  macro's `rd_out[0]` lies 48 nm above its edge). The next floorplan sets the
-  levels 1.08 um apart and mirrors levels 1 and 3.
+  macro's `rd_out[0]` lies 48 nm above its edge). The committed floorplan
+  (run 8) sets the levels 1.08 um apart and mirrors levels 1 and 3; a trial
+  of it reached global route (0 overflow), not yet routed.
 - Clocks: 6 clock pins at 74.8 ps of slew at TT (limit 60 ps), and one port
   register 0.5 ps beyond the skew limit.
 - Electrical: 7 data pins at up to 341.8 ps of slew at SS (limit 320 ps), and
   8 scan ports meeting logic without a buffer (the flow's port buffering
-  leaves the scan ports out; the next scan stitch buffers them).
+  leaves the scan ports out; the committed scan stitch of run 8 buffers all
+  24, and the shift simulation passes on its placed database).
 - `make views` has not been run on a final database.
 - Mutant survivor: an inverted clock on one order-table row gate, which
   loads the same values half a cycle early and changes no output in any
