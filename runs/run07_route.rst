@@ -128,7 +128,7 @@ Final stage and sign-off
 The stock final report stopped on the L's system-reserved obstructions over
 the notch (ODB-1111 in ``deleteRoutingObstructions``); ``pre_final.tcl``
 keeps those, and the final stage then wrote ``6_final.odb`` and the GDS. The
-flow's own IR report gave 1.37% on VDD and 1.27% on VSS.
+flow's own IR report gave 1.37% on VDD and 1.27% on VSS; sign-off's gave 1.51% and 1.52%.
 
 The project's own checks all passed on the final database (``make checks``):
 SLVT share 0.4% of 62,800 cells (254 SLVT); top metal M7 in the GDS

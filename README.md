@@ -41,21 +41,21 @@ every corner. RTL is frozen (see below).
 | Clocks | built tree, sharp edges, port registers near the mean | 13 of 16 items: clock-pin slew 74.8 ps on 6 of 13,885 pins at TT (limit 60); one of 571 port registers 56.0 ps off the mean at SS (limit 55.6) | whole sign-off run, **miss** |
 | Electrical | Liberty and SDC limits, port buffers | data slew 341.8 ps on 7 pins at SS (limit 320); 8 scan ports meet logic unbuffered | whole sign-off run, **miss** |
 | Power at 900 MHz (workload) | figure | 143.1 mW (TT, macros at their stated power) | whole sign-off run |
-| Static IR drop | at most 2.5% | pass (flow's own report: 1.37% VDD, 1.27% VSS) | whole sign-off run, run 7 final report |
+| Static IR drop | at most 2.5% | 1.51% VDD, 1.52% VSS (10.6 and 10.7 mV), fed over the M7 pins (flow's own report: 1.37% and 1.27%) | whole sign-off run, run 7 final report |
 | SLVT share | at most 35% | 0.4% (254 of 62,800 cells) | `make checks`, run 7 final |
 | Strap share of M6 and M7 tracks | at most 25% | 14.4% and 11.7% of the track length | `make checks`, run 7 final |
 | GDS layers | nothing above M7 | top metal M7, 23,815,939 shapes | `make checks`, run 7 GDS |
 | Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation of the final netlist passes (1,317 bits a chain, 0 wrong) | `make checks`, run 7 final |
 
 The figures come from run 7 (flow scripts of commit f70315c, frozen RTL of
-e132dbb; the committed flow now carries run 8's macro gaps and scan port
-buffers, tried only to global route, see the run 8 record) and the whole sign-off run on its GDS (signoff 1.6d, `--record`,
-with the configuration of the commit that lands these figures; its main
-figures are in `runs/signoff.csv`). The command reports the die as its
-bounding box (`die_area_um2` 71,442, `core_area_um2` 69,011), not the L
-(50,022 and 47,577 um2, from the floorplan check). Each run's
-record under `runs/` gives its inputs and excerpts. `signoff/pending` lists
-every open item with its figure and cause.
+e132dbb) and the whole sign-off run on its GDS (signoff 1.6d, `--record`,
+with the configuration of commit 1c4ed43; its main figures are in
+`runs/signoff.csv`). The committed flow now carries run 8's macro gaps and
+scan port buffers, tried only to global route (see the run 8 record). The
+command reports the die as its bounding box (`die_area_um2` 71,442,
+`core_area_um2` 69,011), not the L (50,022 and 47,577 um2, from the
+floorplan check). Each run's record under `runs/` gives its inputs and
+excerpts. `signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
