@@ -67,7 +67,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # routing
-# clock nets on M4 to M7, as estimated for the tree
+# The tree's trunk nets on M4 to M7. The global router keeps leaf nets (those that reach
+# registers) on the signal layers: in run 7, 64k of the clock nets' 74k guides lay on M1 to M3.
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl

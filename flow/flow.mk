@@ -25,8 +25,9 @@ ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK
 FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=12 ECO_SETUP_KEEP=20 ECO_HOLD_PASSES=4 ECO_DRT_END_ITER=20
 # The ECO is off for now: its insertion session works (run 7: 1,065 delay cells, every
 # endpoint at 12 ps or more), but the detailed router, given the routed database with the
-# touched nets' wires removed, counted about a million markers in its first pass, so the
-# final stage takes the routed database as it is. With the ECO off, its stage only copies.
+# touched nets' wires removed, counted 2.6 million markers after its first pass (run 7's
+# database), so eco_route.tcl now removes every wire: a full detailed route, not yet run.
+# The final stage takes the routed database as it is. With the ECO off, its stage only copies.
 FLOW_ECO_ENABLE := 0
 
 # stage inputs

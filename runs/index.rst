@@ -93,11 +93,27 @@ records below give the cause and the fix of each run that decided something.
      - `Run 7 <run07_route.rst>`_
    * - 8
      - as run 7; book macros 1.08 um apart, scan port buffers
-     - global route (trial, six threads)
+     - global route (trial, six threads); then detailed route in the flow's
+       own build, final stage stopped (PSM-0069: 8 mirrored macros without
+       supply straps)
      - -0.23 (global route)
      - -0.23 (global route)
      - -88.3 (global route, not repaired)
      - 0
-     - not run
+     - 0 (ninth pass)
      - 12,128 hold buffers after the tree
      - `Run 8 <run08_macro_gaps.rst>`_
+   * - 9
+     - as run 8; macro grid in every orientation, power check after the grid
+     - started; the floorplan stage's power check passes on VDD and VSS;
+       no figures at this commit
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - `Run 8 <run08_macro_gaps.rst>`_
+
+Probes that changed no design: `hold ECO routing and estimated hold
+<eco_routing_trial.rst>`_ (on run 7's databases).

@@ -77,3 +77,38 @@ Global-route estimates read hold much worse than extraction on run 7
 (after the ECO's insertion, -79.4 ps estimated against at least +12 ps
 extracted), so the hold figure is judged only after routing. The hold ECO
 stays off in this trial's flow.
+
+Run 8 in the flow's own build folder
+====================================
+
+The committed flow then ran run 8 from the floorplan at its pinned thread
+counts (eight, twelve for detailed route). Synthesis was not repeated (its key
+was unchanged). Global route gave the trial's figures again (setup -0.23 ps,
+hold -88.27 ps estimated, 0 overflow; 12,128 hold buffers after the tree).
+
+Detailed route (1 h 22 min on 12 threads, 13.3 GB peak) reached 0 markers
+in its ninth pass. The 12 markers at the macro joints are gone:
+
+::
+
+   pass:     0      1     2    3   4   5  6  7  8
+   markers:  26960  4832  4058 379 80  10 2  2  0
+
+The final stage then stopped in the flow's power check:
+
+::
+
+   [WARNING PSM-0039] Unconnected instance u_lane1.g_macro\[1\].u_sram.u_ram/VDD at location (32.498um, 37.800um).
+   ... (8 macros: levels 1 and 3 of all four columns)
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Cause: the macro grid in ``pdn.tcl`` was defined for macros in R0 and MY
+only, so the mirrored macros (MX and R180) got no M5 straps and their M4
+supply rails stayed unconnected. Global route does not see this, and the
+trial stopped there.
+
+Fix (run 9): the macro grid takes all four orientations, and the floorplan
+stage now runs ``check_power_grid`` on VDD and VSS right after the grid is
+built, so that an unconnected macro stops the floorplan stage instead of the
+final one. That check fails on run 8's floorplan database (the same 8 macros,
+PSM-0069 on VDD) and passes on run 9's.

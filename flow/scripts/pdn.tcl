@@ -17,9 +17,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen packs V6 cuts 34 nm apart, and the deck asks for 45
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# macros: their M4 supply rails join M5 straps laid over each macro
+# macros, in every orientation that macros.tcl gives them: their M4 supply rails join M5
+# straps laid over each macro
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram7_128x64 fakeram_256x128} -orient {R0 MY} \
+  -cells {fakeram7_128x64 fakeram_256x128} -orient {R0 MY MX R180} \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -54,3 +54,9 @@ foreach layer_name {M6 M7} {
     utl::error FLW 922 "straps on $layer_name exceed 25% of the tracks"
   }
 }
+
+# Every supply shape, the macros' pins too, must reach the M7 straps. In run 8 the macro
+# grid left out the mirrored macros, and only the final stage's report found it (PSM-0069).
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}

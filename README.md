@@ -50,8 +50,11 @@ every corner. RTL is frozen (see below).
 The figures come from run 7 (flow scripts of commit f70315c, frozen RTL of
 e132dbb) and the whole sign-off run on its GDS (signoff 1.6d, `--record`,
 with the configuration of commit 1c4ed43; its main figures are in
-`runs/signoff.csv`). The committed flow now carries run 8's macro gaps and
-scan port buffers, tried only to global route (see the run 8 record). The
+`runs/signoff.csv`). The committed flow carries run 8's macro gaps and scan
+port buffers and run 9's macro grid. Run 8 routed to 0 markers but stopped at
+the final stage: its macro grid left the 8 mirrored macros without supply
+straps (PSM-0069). Run 9, with the grid in every orientation and a power
+check in the floorplan stage, has no figures at this commit. The
 command reports the die as its bounding box (`die_area_um2` 71,442,
 `core_area_um2` 69,011), not the L (50,022 and 47,577 um2, from the
 floorplan check). Each run's record under `runs/` gives its inputs and
@@ -91,15 +94,20 @@ excerpts.
 - Hold (`slack`): 351 endpoints at FF, worst -57.6 ps. The hold ECO on the
   routed database inserts its cells (1,065 delay cells brought every endpoint
   to 12 ps with extracted parasitics), but its routing session failed, so it
-  is off (`FLOW_ECO_ENABLE` in `flow/flow.mk`). Its routing session now
-  removes every signal wire and keeps the guides; not yet run. The lasting
+  is off (`FLOW_ECO_ENABLE` in `flow/flow.mk`). Routing only the ECO's nets
+  with the other wires kept counted 2.6 million markers after one pass on
+  run 7's database (see the ECO routing record), so the routing session
+  removes every signal wire and keeps the guides: a second full detailed
+  route, not yet run. No clock wire setting makes the estimates match
+  extracted hold at both corners (same record). The lasting
   fix is a tree whose branch buffers stay near their loads over the snapshot
   strip, and smaller trees below the 512 order-row clock gates (each drives
   three BUFx24 for 8 to 15 flops).
 - Routing: 12 M4 spacing markers where two live-book macros abut (the upper
   macro's `rd_out[0]` lies 48 nm above its edge). The committed floorplan
-  (run 8) sets the levels 1.08 um apart and mirrors levels 1 and 3; a trial
-  of it reached global route (0 overflow), not yet routed.
+  (run 8) sets the levels 1.08 um apart and mirrors levels 1 and 3; its
+  detailed route reached 0 markers, but the run stopped at the final stage on
+  the macro grid (fixed for run 9), so it is not signed off.
 - Clocks: 6 clock pins at 74.8 ps of slew at TT (limit 60 ps), and one port
   register 0.5 ps beyond the skew limit.
 - Electrical: 7 data pins at up to 341.8 ps of slew at SS (limit 320 ps), and
