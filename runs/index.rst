@@ -105,8 +105,11 @@ records below give the cause and the fix of each run that decided something.
      - `Run 8 <run08_macro_gaps.rst>`_
    * - 9
      - as run 8; macro grid in every orientation, power check after the grid
-     - started; the floorplan stage's power check passes on VDD and VSS;
-       no figures at this commit
+     - started; the floorplan stage's power check passes on VDD and VSS.
+       Hold repair after the tree first stopped at its buffer ceiling
+       (RSZ-0060, 12,234 buffers, TNS -2.6 ns left); with a ceiling of 30%
+       it repaired every endpoint with 16,078 buffers. No later figures at
+       this commit
      - not reached
      - not reached
      - not reached

@@ -159,7 +159,11 @@ dict for {key value} $tap_nets {
 }
 report_clock_skew
 
-repair_timing_helper
+# Hold repair stops with an error at its buffer ceiling (20% of the instances by default).
+# Run 8 ended at 12,128 buffers with every endpoint repaired; run 9 reached the ceiling at
+# 12,234 with TNS -2.6 ns left and one scan input stuck at -66.7 ps (RSZ-0060), so the
+# ceiling is 30%.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 
