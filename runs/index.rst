@@ -104,19 +104,16 @@ records below give the cause and the fix of each run that decided something.
      - 12,128 hold buffers after the tree
      - `Run 8 <run08_macro_gaps.rst>`_
    * - 9
-     - as run 8; macro grid in every orientation, power check after the grid
-     - started; the floorplan stage's power check passes on VDD and VSS.
-       Hold repair after the tree first stopped at its buffer ceiling
-       (RSZ-0060, 12,234 buffers, TNS -2.6 ns left); with a ceiling of 30%
-       it repaired every endpoint with 16,078 buffers. No later figures at
-       this commit
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - `Run 8 <run08_macro_gaps.rst>`_
+     - as run 8; macro grid in every orientation, power check after the
+       grid, hold repair ceiling 30%
+     - GDS and a whole sign-off run
+     - -10.4 (sign-off, SS; 2 endpoints)
+     - -18.4 (sign-off, SS)
+     - -79.0 (sign-off, FF; 545 endpoints)
+     - 0
+     - 0 (ninth pass; sign-off routing passes)
+     - 67,266 placed cells, 16,078 hold buffers after the tree
+     - `Run 9 <run09_macro_grid.rst>`_
 
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases).

@@ -11,17 +11,17 @@ macros and 8 `fakeram_256x128` snapshot-buffer macros on an L-shaped outline.
 
 ![Routed coquina_bse](runs/layout.png)
 
-The picture is the final database of run 7 (378 x 189 um; the north-east
+The picture is the final database of run 9 (378 x 189 um; the north-east
 notch lies outside the die).
 
 ## Status
 
-**Not signed off.** The whole `signoff run --record` on run 7's GDS ends in
-SIGNOFF FAIL with 24 checks passed and 4 failed (routing, slack, clocks,
-electrical): hold misses (no hold ECO landed), 12 routing markers where
-live-book macros abut, clock-pin slew and one port register's skew, data
-slew on 7 pins and 8 unbuffered scan ports. Setup is met in both modes at
-every corner. RTL is frozen (see below).
+**Not signed off.** The whole `signoff run --record` on run 9's GDS ends in
+SIGNOFF FAIL with 25 checks passed and 3 failed (slack, clocks,
+electrical): setup misses by 10.4 ps on 2 endpoints at SS, hold misses at
+every corner (no hold ECO has landed), clock-pin slew on 62 pins and 7 port
+registers beyond the skew limit, and data slew on 36 pins at SS. Routing
+(0 markers) and the scan port buffers now pass. RTL is frozen (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,29 +32,26 @@ every corner. RTL is frozen (see below).
 | Coverage | 90% of lines and branches | 100% and 100% (477 lines, 220 branches) | whole sign-off run, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | whole sign-off run |
 | Equivalence, RTL match, crossings | proved | equiv 6/6, rtl 6/6, crossings 7/7 pass | whole sign-off run |
-| Cells | about 47,000 | 48,417 synthesized (44,063 without buffers and ties); 62,800 logic cells in the final database | whole sign-off run, `make checks` |
-| Starting utilization | 52% | 51.8% of the L-shaped core (47,577 um2) | floorplan check, run 7 |
-| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` +25.8 / +200.3 / +265.5 ps; `shift` +4.65 / +4.74 / +4.79 ns | whole sign-off run |
-| Hold, SS/TT/FF | 0 | -46.1 / -50.7 / -57.6 ps; 20 / 226 / 351 endpoints, TNS -0.20 / -2.21 / -6.00 ns (both modes) | whole sign-off run, **miss** |
-| Detailed routing | no marker | 12 M4 spacing markers, one at each joint of two abutted live-book macros (64 passes) | run 7, whole sign-off run, **miss** |
+| Cells | about 47,000 | 48,417 synthesized (44,063 without buffers and ties); 67,266 placed cells in the final database (16,078 hold buffers) | whole sign-off run, `make checks` |
+| Starting utilization | 52% | 51.8% of the L-shaped core (47,577 um2) | floorplan check, run 9 |
+| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` -10.4 (2 endpoints, TNS -18.4 ps) / +210.7 / +305.0 ps; `shift` +4.65 / +4.74 / +4.79 ns | whole sign-off run, **miss** |
+| Hold, SS/TT/FF | 0 | -41.5 / -64.7 / -79.0 ps; 21 / 254 / 545 endpoints, TNS -0.15 / -4.55 / -10.96 ns (both modes) | whole sign-off run, **miss** |
+| Detailed routing | no marker | 0 markers after the ninth pass; sign-off routing passes | run 9, whole sign-off run |
 | DRC (kit deck), LVS | clean | pass (145 of 722 windows, as the command samples), LVS 7/7 | whole sign-off run |
-| Clocks | built tree, sharp edges, port registers near the mean | 13 of 16 items: clock-pin slew 74.8 ps on 6 of 13,885 pins at TT (limit 60); one of 571 port registers 56.0 ps off the mean at SS (limit 55.6) | whole sign-off run, **miss** |
-| Electrical | Liberty and SDC limits, port buffers | data slew 341.8 ps on 7 pins at SS (limit 320); 8 scan ports meet logic unbuffered | whole sign-off run, **miss** |
-| Power at 900 MHz (workload) | figure | 143.1 mW (TT, macros at their stated power) | whole sign-off run |
-| Static IR drop | at most 2.5% | 1.51% VDD, 1.52% VSS (10.6 and 10.7 mV), fed over the M7 pins (flow's own report: 1.37% and 1.27%) | whole sign-off run, run 7 final report |
-| SLVT share | at most 35% | 0.4% (254 of 62,800 cells) | `make checks`, run 7 final |
-| Strap share of M6 and M7 tracks | at most 25% | 14.4% and 11.7% of the track length | `make checks`, run 7 final |
-| GDS layers | nothing above M7 | top metal M7, 23,815,939 shapes | `make checks`, run 7 GDS |
-| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation of the final netlist passes (1,317 bits a chain, 0 wrong) | `make checks`, run 7 final |
+| Clocks | built tree, sharp edges, port registers near the mean | 12 of 16 items: clock-pin slew 146.1 ps on 62 of 13,885 pins at TT (limit 60); 7 of 571 port registers up to 64.2 ps off the mean at SS, 2 at TT (limit 55.6) | whole sign-off run, **miss** |
+| Electrical | Liberty and SDC limits, port buffers | data slew over 320 ps on 36 pins at SS (338.6 ps), 4 at TT, 16 at FF; every port buffered | whole sign-off run, **miss** |
+| Power at 900 MHz (workload) | figure | 143.3 mW (TT, macros at their stated power) | whole sign-off run |
+| Static IR drop | at most 2.5% | 1.11% VDD, 1.14% VSS (7.8 and 8.0 mV), fed over the M7 pins (flow's own report: 1.14% and 1.30%) | whole sign-off run, run 9 final report |
+| SLVT share | at most 35% | 0.4% (277 of 67,266 cells) | `make checks`, run 9 final |
+| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 11.7% of the track length | `make checks`, run 9 final |
+| GDS layers | nothing above M7 | top metal M7, 23,960,237 shapes | `make checks`, run 9 GDS |
+| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 x 1,216 to 1,301 plus 59 flops; shift simulation of the final netlist passes (1,317 bits a chain, 0 wrong) | `make checks`, run 9 final |
 
-The figures come from run 7 (flow scripts of commit f70315c, frozen RTL of
+The figures come from run 9 (flow scripts of commit 4bbb12f, frozen RTL of
 e132dbb) and the whole sign-off run on its GDS (signoff 1.6d, `--record`,
-with the configuration of commit 1c4ed43; its main figures are in
-`runs/signoff.csv`). The committed flow carries run 8's macro gaps and scan
-port buffers and run 9's macro grid. Run 8 routed to 0 markers but stopped at
-the final stage: its macro grid left the 8 mirrored macros without supply
-straps (PSM-0069). Run 9, with the grid in every orientation and a power
-check in the floorplan stage, has no figures at this commit. The
+configuration of commit 1c4ed43; its main figures are in `runs/signoff.csv`).
+Run 8 routed to 0 markers but stopped at the final stage, since its macro
+grid left the 8 mirrored macros without supply straps (PSM-0069). The
 command reports the die as its bounding box (`die_area_um2` 71,442,
 `core_area_um2` 69,011), not the L (50,022 and 47,577 um2, from the
 floorplan check). Each run's record under `runs/` gives its inputs and
@@ -80,40 +77,33 @@ review or a failing test, recorded under `runs/`.
 - Seven-metal platform trim, constraints for `func` and `shift`, L-shaped
   polygon floorplan, macro and pin placement, power grid, scan swap and stitch.
 - Clock tree with the macros hung from taps ahead of the register mean.
-- The flow to GDS (run 7) and a whole `signoff run` on it; in that run
+- The flow to GDS (run 9) and a whole `signoff run` on it; in that run
   function, coverage, mutants, gate-level simulation, equivalence, RTL match,
-  crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners,
-  parasitics, SDC, constraints and exceptions pass. The project's own checks
+  crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
+  corners, parasitics, SDC, constraints and exceptions pass. The project's own checks
   (`make checks`) all pass on the final database.
 
 ## Open
 
-Each item is in `signoff/pending` with its figure; run 7's record gives the
+Each item is in `signoff/pending` with its figure; run 9's record gives the
 excerpts.
 
-- Hold (`slack`): 351 endpoints at FF, worst -57.6 ps. The hold ECO on the
-  routed database inserts its cells (1,065 delay cells brought every endpoint
-  to 12 ps with extracted parasitics), but its routing session failed, so it
-  is off (`FLOW_ECO_ENABLE` in `flow/flow.mk`). Routing only the ECO's nets
-  with the other wires kept counted 2.6 million markers after one pass on
-  run 7's database (see the ECO routing record), so the routing session
-  removes every signal wire and keeps the guides: a second full detailed
-  route, not yet run. No clock wire setting makes the estimates match
-  extracted hold at both corners (same record). The lasting
-  fix is a tree whose branch buffers stay near their loads over the snapshot
-  strip, and smaller trees below the 512 order-row clock gates (each drives
-  three BUFx24 for 8 to 15 flops).
-- Routing: 12 M4 spacing markers where two live-book macros abut (the upper
-  macro's `rd_out[0]` lies 48 nm above its edge). The committed floorplan
-  (run 8) sets the levels 1.08 um apart and mirrors levels 1 and 3; its
-  detailed route reached 0 markers, but the run stopped at the final stage on
-  the macro grid (fixed for run 9), so it is not signed off.
-- Clocks: 6 clock pins at 74.8 ps of slew at TT (limit 60 ps), and one port
-  register 0.5 ps beyond the skew limit.
-- Electrical: 7 data pins at up to 341.8 ps of slew at SS (limit 320 ps), and
-  8 scan ports meeting logic without a buffer (the flow's port buffering
-  leaves the scan ports out; the committed scan stitch of run 8 buffers all
-  24, and the shift simulation passes on its placed database).
+- Setup (`slack`): -10.4 ps on 2 endpoints at SS (run 7 met +25.8 ps with
+  fewer hold buffers). Nothing repairs setup after routing.
+- Hold (`slack`): 545 endpoints at FF, worst -79.0 ps. Hold is repaired after
+  the tree with estimated wires; the routed clock leaf nets lie on M2 and M3
+  and are slower. The hold ECO on the routed database inserts its cells
+  (run 7: 1,065 delay cells brought every endpoint to 12 ps with extracted
+  parasitics), but it is off (`FLOW_ECO_ENABLE` in `flow/flow.mk`). Routing
+  only the ECO's nets with the other wires kept counted 2.6 million markers
+  after one pass on run 7's database (see the ECO routing record), so its
+  routing session removes every signal wire and keeps the guides: a second
+  full detailed route, not yet run. No clock wire setting makes the
+  estimates match extracted hold at both corners (same record).
+- Clocks: 62 clock pins up to 146.1 ps of slew at TT (limit 60 ps), and 7
+  port registers beyond the skew limit at SS (64.2 ps, limit 55.6 ps).
+- Electrical: 36 data pins over 320 ps of slew at SS (338.6 ps), 4 at TT,
+  16 at FF. Not repaired after routing.
 - `make views` has not been run on a final database.
 - Mutant survivor: an inverted clock on one order-table row gate, which
   loads the same values half a cycle early and changes no output in any
