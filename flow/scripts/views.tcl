@@ -17,8 +17,13 @@ read_db $results/6_final.odb
 # the SDC without set_driving_cell, which write_timing_model would count into every arc
 set ::env(CONSTRAINTS_DIR) $::env(VIEW_CONSTRAINTS)
 set ::clock_tree_built 1
+# (OpenSTA has no command that removes a driving cell, so the SDC's set_driving_cell
+# is read as a no-op)
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } {}
 read_sdc $::env(VIEW_CONSTRAINTS)/func.sdc
-remove_driving_cell [all_inputs]
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

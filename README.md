@@ -80,7 +80,10 @@ review or a failing test, recorded under `runs/`.
 - The flow to GDS (run 9) and a whole `signoff run` on it; in that run
   function, coverage, mutants, gate-level simulation, equivalence, RTL match,
   crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
-  corners, parasitics, SDC, constraints and exceptions pass. The project's own checks
+  corners, parasitics, SDC, constraints and exceptions pass.
+- Hand-off views of run 9 (`make views`): GDS, abstract LEF, netlist, SDC,
+  and SPEF and Liberty timing model for SS, TT and FF, each corner in a
+  session of its own and the SDC's driving cells left out of the models. The project's own checks
   (`make checks`) all pass on the final database.
 
 ## Open
@@ -104,7 +107,6 @@ excerpts.
   port registers beyond the skew limit at SS (64.2 ps, limit 55.6 ps).
 - Electrical: 36 data pins over 320 ps of slew at SS (338.6 ps), 4 at TT,
   16 at FF. Not repaired after routing.
-- `make views` has not been run on a final database.
 - Mutant survivor: an inverted clock on one order-table row gate, which
   loads the same values half a cycle early and changes no output in any
   legal sequence.
