@@ -80,11 +80,11 @@ review or a failing test, recorded under `runs/`.
 - The flow to GDS (run 9) and a whole `signoff run` on it; in that run
   function, coverage, mutants, gate-level simulation, equivalence, RTL match,
   crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
-  corners, parasitics, SDC, constraints and exceptions pass.
+  corners, parasitics, SDC, constraints and exceptions pass. The project's
+  own checks (`make checks`) all pass on the final database.
 - Hand-off views of run 9 (`make views`): GDS, abstract LEF, netlist, SDC,
   and SPEF and Liberty timing model for SS, TT and FF, each corner in a
-  session of its own and the SDC's driving cells left out of the models. The project's own checks
-  (`make checks`) all pass on the final database.
+  session of its own and the SDC's driving cells left out of the models.
 
 ## Open
 
