@@ -18,17 +18,12 @@ ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
   PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(FLOW_SDC)
 
-# The hold ECO on the routed database (flow/scripts/eco_hold.tcl): a delay cell in front
-# of each endpoint whose hold slack with extracted parasitics is under the margin (ps), so
-# long as its setup slack keeps ECO_SETUP_KEEP (ps); at most ECO_HOLD_PASSES passes, and
-# at most ECO_DRT_END_ITER passes of the detailed router.
-FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=12 ECO_SETUP_KEEP=20 ECO_HOLD_PASSES=4 ECO_DRT_END_ITER=20
-# The ECO is off for now: its insertion session works (run 7: 1,065 delay cells, every
-# endpoint at 12 ps or more), but the detailed router, given the routed database with the
-# touched nets' wires removed, counted 2.6 million markers after its first pass (run 7's
-# database), so eco_route.tcl now removes every wire: a full detailed route, not yet run.
-# The final stage takes the routed database as it is. With the ECO off, its stage only copies.
-FLOW_ECO_ENABLE := 0
+# The ECO on the routed database (flow/scripts/eco_repair.tcl): data slew and capacitance,
+# setup with a margin of ECO_SETUP_MARGIN and hold with a margin of ECO_HOLD_MARGIN (ps),
+# all with extracted parasitics, then routing of the nets that changed (eco_route.tcl).
+# Sign-off wants hold at +5 ps or more at FF, so the ECO keeps 15 at BC.
+FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_DRT_END_ITER=20
+FLOW_ECO_ENABLE := 1
 
 # stage inputs
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
@@ -57,7 +52,7 @@ FLOW_KEY_FLOORPLAN := $(FLOW_KEY_SYNTH)$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS)
 FLOW_KEY_PLACE := $(FLOW_KEY_FLOORPLAN)$(call flow_hash,$(FLOW_PLACE_INPUTS))$(call flow_config_section,placement,clock tree)
 FLOW_KEY_CTS := $(FLOW_KEY_PLACE)$(call flow_hash,$(FLOW_CTS_INPUTS))$(call flow_config_section,clock tree,routing)
 FLOW_KEY_ROUTE := $(FLOW_KEY_CTS)$(call flow_hash,$(FLOW_ROUTE_INPUTS))$(call flow_config_section,routing,end)
-FLOW_KEY_ECO := $(FLOW_KEY_ROUTE)$(call flow_hash,$(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl)$(call flow_text_hash,$(FLOW_ECO_SETTINGS) $(FLOW_ECO_ENABLE))
+FLOW_KEY_ECO := $(FLOW_KEY_ROUTE)$(call flow_hash,$(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl)$(call flow_text_hash,$(FLOW_ECO_SETTINGS) $(FLOW_ECO_ENABLE))
 
 $(call flow_write_key,synth,$(shell echo $(FLOW_KEY_SYNTH) | sha256sum | cut -c1-64))
 $(call flow_write_key,floorplan,$(shell echo $(FLOW_KEY_FLOORPLAN) | sha256sum | cut -c1-64))
@@ -98,7 +93,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 ifeq ($(FLOW_ECO_ENABLE),1)
 	$(ORFS) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
-	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 	$(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb

@@ -125,3 +125,10 @@ min = 600
 [[goal]]
 figure = "bench_snapshot_latency_cycles"
 max = 1024
+
+# The outline fixed at RTL freeze: the L's bounding box, 378 x 189 um, which the
+# command reports as die_area_um2. The L itself (50,022 um2) is measured by the
+# project's own floorplan check.
+[[goal]]
+figure = "die_area_um2"
+max = 71442

@@ -6,6 +6,62 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# leaf buffers at their sinks
+# The tree builder leaves each leaf buffer at its branch point, which put some of them up
+# to 55 um from their registers (the snapshot slices' write registers: 146 ps of clock
+# slew at TT in run 9, on leaf nets routed on M2 and M3). Such a buffer moves to the
+# centre of its registers, since its input net is a trunk net on M4 and above.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_moves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set leaf [$driver getInst]
+  if { ![string match BUF* [[$leaf getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [[$iterm getMTerm] getName] != "CLK" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+    set farthest [expr { max($farthest, abs($x - $driver_x) + abs($y - $driver_y)) }]
+  }
+  if { $sinks == 0 || $farthest < 15 * $dbu } {
+    continue
+  }
+  # the tree's dummy loads on the net go along
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { $inst == $leaf || ![string match clkload* [$inst getName]] } {
+      continue
+    }
+    $inst setLocation [expr { $sum_x / $sinks }] [expr { $sum_y / $sinks }]
+    $inst setPlacementStatus PLACED
+  }
+  set width [[$leaf getMaster] getWidth]
+  $leaf setLocation [expr { $sum_x / $sinks - $width / 2 }] [expr { $sum_y / $sinks }]
+  $leaf setPlacementStatus PLACED
+  incr leaf_moves
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 938 "$leaf_moves leaf buffers moved to the centre of their registers"
+
 proc pin_arrival { pin } {
   return [get_property $pin arrival_max_rise]
 }
@@ -45,7 +101,7 @@ foreach inst [$block getInsts] {
   }
   set inst_name [$inst getName]
   if { [regexp {lane(\d+)} $inst_name -> lane] && [regexp {g_macro\\?\[(\d+)} $inst_name -> index] } {
-    set key "book_lane${lane}_side[expr { $index / 4 }]"
+    set key "book_lane${lane}_pair[expr { $index / 2 }]"
   } elseif { [regexp {g_slice\\?\[(\d+)} $inst_name -> slice] } {
     set key "snapshot_slice${slice}"
   } else {
@@ -94,7 +150,9 @@ proc pick_tap { candidates target x y } {
   return $best
 }
 
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# A BUFx12f on four book macros gave their clock pins 140 ps of slew at WC (estimated),
+# so each pair of macros gets a BUFx24.
+set tap_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set tap_delay 30.0
 set tap_nets [dict create]
 foreach key [dict keys $groups] {
@@ -159,10 +217,80 @@ dict for {key value} $tap_nets {
 }
 report_clock_skew
 
+# port registers near the mean
+# Port budgets count from the mean register latency, and sign-off holds the registers on
+# port paths within 5% of the period of it (55.6 ps). The tree leaves some of them up to
+# 65 ps early (run 9: 7 at SS, none late), so each one more than 40 ps early gets a clock
+# buffer (about 15 ps) ahead of its clock pin.
+proc port_registers { clock_name } {
+  set found [dict create]
+  set inputs [get_ports -quiet {upd* ts_* snap_*} -filter "direction==input"]
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  set outputs [get_ports -quiet {upd* snap_*} -filter "direction==output"]
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1000 \
+                  -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if { [get_property $start is_port] } {
+      continue
+    }
+    dict set found [get_full_name [get_cells -of_objects $start]] 1
+  }
+  set registers {}
+  foreach clock_pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    if { [dict exists $found [get_full_name [get_cells -of_objects $clock_pin]]] } {
+      lappend registers $clock_pin
+    }
+  }
+  return $registers
+}
+
+set port_window 40.0
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_clock_pins [port_registers clk]
+set delayed 0
+foreach clock_pin $port_clock_pins {
+  if { [pin_arrival $clock_pin] >= $register_mean - $port_window } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set buffer [odb::dbInst_create $block $port_buffer "clk_port_delay_$delayed"]
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$iterm getNet]
+  set net [odb::dbNet_create $block "clk_port_delay_net_$delayed"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  incr delayed
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set early 0
+set late 0
+foreach clock_pin $port_clock_pins {
+  set arrival [pin_arrival $clock_pin]
+  if { $arrival < $register_mean - $port_window } {
+    incr early
+  } elseif { $arrival > $register_mean + $port_window } {
+    incr late
+  }
+}
+utl::info FLW 936 [format "port registers: %d, %d given a clock buffer, then %d early and %d late by over %.0f ps of the mean %.1f" \
+  [llength $port_clock_pins] $delayed $early $late $port_window $register_mean]
+
 # Hold repair stops with an error at its buffer ceiling (20% of the instances by default).
 # Run 8 ended at 12,128 buffers with every endpoint repaired; run 9 reached the ceiling at
 # 12,234 with TNS -2.6 ns left and one scan input stuck at -66.7 ps (RSZ-0060), so the
 # ceiling is 30%.
+# The platform's *xp* pattern bars the delay cells along with the small drives, so every
+# hold fix was a string of buffers. They are freed for hold repair alone.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,149 @@
+# Repair on the routed database (stage 5_4_eco), with parasitics extracted from its
+# wires: data slew and capacitance, setup, then hold with the delay cells. Reads
+# 5_3_fillcell.odb and writes 5_4_eco_placed.odb, in which the nets that changed have
+# lost their wires and have new guides. eco_route.tcl routes them in a session of its
+# own, since extraction and the detailed router together passed the 16 GB ceiling.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+
+proc eco_log { fh text } {
+  puts $text
+  puts $fh $text
+  flush $fh
+}
+
+proc eco_summary { fh label } {
+  foreach corner { WC BC } {
+    eco_log $fh [format "%s %s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps" \
+      $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  # the fanout count crashes this OpenSTA (CheckFanouts::check), and no fanout limit is set
+  eco_log $fh [format "%s: slew violations %d, capacitance violations %d" \
+    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# what each signal net connects, and where, to find the nets that the repair changed
+proc net_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# extracted parasitics, read for each corner on its own
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner { WC BC } {
+  read_spef -corner $corner $spef
+}
+eco_summary $report "routed"
+set setup_before [sta::worst_slack -max -corner WC]
+
+set before [net_signatures $block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# data slew and capacitance
+# The routed long nets across the snapshot strip break the 320 ps slew limit at SS (run 9:
+# 36 pins), and nothing after global route repaired them.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+eco_summary $report "after slew repair"
+
+# setup
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+eco_summary $report "after setup repair"
+
+# hold, with the delay cells that the tree stage frees as well
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+eco_summary $report "after hold repair"
+
+# the ECO gives no setup back: new nets count only their pin loads until they are routed,
+# so the check is repeated on the routed result in the final stage
+set setup_after [sta::worst_slack -max -corner WC]
+if { $setup_after < 0 && $setup_after < $setup_before - 0.5 } {
+  error [format "ECO: setup at WC went from %.1f to %.1f ps" $setup_before $setup_after]
+}
+
+# legalise new and resized cells only
+set added 0
+set resized 0
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $existing $name] } {
+    incr added
+    continue
+  }
+  if { [dict get $existing $name] != [[$inst getMaster] getName] } {
+    incr resized
+    continue
+  }
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_log $report "cells added $added, resized $resized"
+
+# every net whose pins changed loses its wires and is routed again
+set after [net_signatures $block]
+set touched 0
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] == $pins } {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+eco_log $report "nets to route again: $touched"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set unguided 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+       && [llength [$net getGuides]] == 0 } {
+    incr unguided
+  }
+}
+if { $unguided > 0 } {
+  error "ECO: $unguided nets without wires have no global-route guides"
+}
+
+estimate_parasitics -global_routing
+eco_summary $report "after the ECO (global-route parasitics on every net)"
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
