@@ -4,7 +4,7 @@ CONFIG := signoff/coquina_bse.toml
 SIGNOFF := signoff
 PLATFORM_DIR := $(CURDIR)/build/platform/asap7_m7
 
-.PHONY: all ci bench mutants coverage early model platform signoff views clean
+.PHONY: all ci bench mutants coverage early model platform signoff views check-views clean
 
 all: signoff
 
@@ -35,15 +35,58 @@ model:
 -include flow/flow.mk
 -include tests/checks.mk
 
-# hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC
+# hand-off views of the routed block, one OpenROAD session for each corner
 VIEW_OUT := $(CURDIR)/build/views
+VIEW_RESULTS ?= $(FLOW_RESULTS)
+VIEW_SIGNOFF ?= $(CURDIR)/build/signoff/coquina_bse
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift flow
+VIEW_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_CHECK_ARGS ?= --self-test
+
+# The kit has one extraction rule file for all corners. A corner's own rules go here.
+VIEW_RCX_RULES_SS ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_RCX_RULES_TT ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_RCX_RULES_FF ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESULTS=$(VIEW_RESULTS) VIEW_OUT=$(VIEW_OUT) \
+  VIEW_CONSTRAINTS=$(CURDIR)/constraints
+
+# one timed session: name, command
+define view_session
+	@echo "views: $(1)"; start=$$(date +%s); \
+	$(2) > $(VIEW_OUT)/logs/$(1).log 2>&1 || { tail -20 $(VIEW_OUT)/logs/$(1).log; echo "views: $(1) failed"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start ))" >> $(VIEW_OUT)/logs/sessions.txt
+
+endef
+
 views: flow-final
-	mkdir -p $(VIEW_OUT)
-	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESULTS=$(FLOW_RESULTS) VIEW_OUT=$(VIEW_OUT) \
-	  VIEW_CONSTRAINTS=$(CURDIR)/constraints openroad -threads 8 -no_init -exit flow/scripts/views.tcl || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_OUT)/coquina_bse.gds
+	rm -rf $(addprefix $(VIEW_OUT)/,gds lef lib spef sdc verilog logs manifest.json)
+	mkdir -p $(addprefix $(VIEW_OUT)/,gds lef lib spef sdc verilog logs)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,corner_$(corner),\
+	  $(VIEW_ENV) VIEW_CORNER=$(corner) VIEW_RCX_RULES=$(VIEW_RCX_RULES_$(corner)) $(VIEW_OPENROAD) flow/scripts/views.tcl))
+	$(foreach mode,$(VIEW_MODES),$(call view_session,sdc_$(mode),\
+	  $(VIEW_ENV) VIEW_MODE=$(mode) $(VIEW_OPENROAD) flow/scripts/views_sdc.tcl))
+	$(call view_session,lef,VIEW_RESULTS=$(VIEW_RESULTS) VIEW_LEF=$(VIEW_OUT)/lef/coquina_bse.lef \
+	  $(VIEW_OPENROAD) flow/scripts/views_lef.tcl)
+	$(call view_session,netlist_scan,VIEW_DB=$(VIEW_RESULTS)/3_3_place_gp.odb \
+	  VIEW_NETLIST=$(VIEW_OUT)/verilog/coquina_bse.scan.v $(VIEW_OPENROAD) flow/scripts/views_netlist.tcl)
+	$(call view_session,netlist_lvs,VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_NETLIST_PHYSICAL=1 \
+	  VIEW_NETLIST=$(VIEW_OUT)/verilog/coquina_bse.lvs.v $(VIEW_OPENROAD) flow/scripts/views_netlist.tcl)
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_OUT)/gds/coquina_bse.gds
+	cp $(VIEW_RESULTS)/1_2_yosys.v $(VIEW_OUT)/verilog/coquina_bse.synth.v
+	cp $(VIEW_RESULTS)/6_final.v $(VIEW_OUT)/verilog/coquina_bse.final.v
+	VIEW_ROOT=$(CURDIR) VIEW_OUT=$(VIEW_OUT) VIEW_RESULTS=$(VIEW_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SIGNOFF=$(VIEW_SIGNOFF) VIEW_CORNERS='$(VIEW_CORNERS)' \
+	  $(foreach corner,$(VIEW_CORNERS),VIEW_RCX_RULES_$(corner)=$(VIEW_RCX_RULES_$(corner))) \
+	  tclsh flow/scripts/views_manifest.tcl
+	cat $(VIEW_OUT)/logs/sessions.txt
+
+# the views against the GDS, the floorplan, flat timing and the databases, then against
+# corrupted copies of themselves, which must fail
+check-views:
+	$(VIEW_PYTHON) tests/check_views.py --views $(VIEW_OUT) --config flow/config.mk $(VIEW_CHECK_ARGS)
 
 # the whole sign-off: flow to GDS, the command, and the project's own checks
 signoff: flow-final

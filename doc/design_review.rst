@@ -3,24 +3,36 @@ Coquina-BSE design review
 ===========================
 
 The plan was reviewed before design work against the requirements alone.
-Each finding below is a fault shown by a concrete case, with the change
-that the plan took and the check that keeps it fixed. Testbench runs are
-named by their ``+test=`` value. The two Murphi models (the snapshot
-protocol model and the lane pipeline model) are run by ``make model``. The
+Each finding of the design review is a fault shown by a concrete case, with
+the change that the plan took and the check that keeps it fixed. Findings R1
+to R10 come from its first round, and R11 and R12 from its second round. The
 recomputed budgets of the outline, macro area, pin counts, longest path,
 copy bus, port budgets, macro hold at FF, snapshot bound, drain time and
-strap shares closed, and the snapshot pairs were spaced about 10 um apart
-as a result.
+strap shares closed, and the snapshot pairs were spaced about 10 um apart as
+a result. Faults found later, while the flow was brought to GDS, follow as
+C1 to C16 with the run record that found them.
+
+Testbench runs are named by their ``+test=`` value. Their results are those
+of the whole sign-off run on run 9 (signoff 1.6d), which ran each of them on
+the RTL and on the synthesized and final netlists. The two Murphi models
+(the snapshot protocol model and the lane pipeline model) are run by
+``make model``, and their results are those recorded in the specification,
+section Protocol models. ``make checks`` results are those of run 9's final
+database.
+
+Design review
+=============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 30 25
+   :widths: 5 27 7 23 19 19
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Result
    * - R1
      - Two-bit epoch fields compared with the epoch counter alias. An
        instrument copied in snapshot 1 and idle through epochs 2 to 4 is
@@ -36,6 +48,8 @@ as a result.
      - snapshot protocol model over five epochs with idle instruments.
        ``epochs`` run, with instruments idle for 3, 4 and 5 epochs and
        changes in the first epoch after reset
+     - model passes (5,996,442 states), and catches the epoch compare put
+       ahead of the clean test. ``epochs`` passes
    * - R2
      - A snapshot is found complete while an update of its epoch, taken
        in the cycle before the tick, has not yet reached the epoch table.
@@ -45,6 +59,8 @@ as a result.
        in either lane and D's last table write has landed.
      - snapshot protocol model. ``ticks`` run, with an update taken in the
        cycle before the tick and one in the cycle of the tick
+     - model passes, and catches a lane done flag without the update-ahead
+       test. ``ticks`` passes
    * - R3
      - With updates B, A, B on one lane, the second B hits on B's window
        entry in D in the cycle in which its write-back frees the entry, and
@@ -54,6 +70,8 @@ as a result.
        D or F has hit on it.
      - lane pipeline model. ``bursts`` run, with x, y, x, y at full rate on
        one lane
+     - model passes (2,246,224 states), and catches both early-free faults.
+       ``bursts`` passes
    * - R4
      - A bid insert and then an ask set on one instrument, with a sweeper
        slot between, replace the pending window entry before it is written,
@@ -63,6 +81,7 @@ as a result.
        lane.
      - lane pipeline model. ``bursts`` run, alternating sides on one
        instrument while a snapshot is open
+     - model passes. ``bursts`` passes
    * - R5
      - Back-to-back misses with write-back priority and the sweeper's share
        take 7 to 8 cycles from the block edge to write-back, and more when
@@ -72,7 +91,9 @@ as a result.
        before an update is accepted. Each lane has a two-entry copy queue,
        and the arbiter alternates between the lanes.
      - lane pipeline model, which proves the bound. The six-cycle assertion
-       in the lane pipeline, in every run
+       in the lane pipeline, in every RTL run
+     - model passes, and catches ready that ignores the reservation. All 12
+       RTL runs pass with the assertion in place
    * - R6
      - A counter behind a clock gate whose enable is its increment gets no
        clock edge during reset and keeps its old value.
@@ -80,7 +101,8 @@ as a result.
      - The domain's reset is ORed into the enable of every gate in front of
        a register that must reset.
      - ``resets`` run, which reads every counter and status register in the
-       first access after each reset
+       first access after each reset. Four-state reset check
+     - ``resets`` passes. The four-state reset check passes
    * - R7
      - A lockup latch between a ``reg_clk`` and a ``clk`` segment of one
        scan chain cannot be timed, since the clocks are asynchronous in
@@ -88,8 +110,9 @@ as a result.
      - medium
      - Chain 11 holds the ``reg_clk`` registers alone and chains 0 to 10 the
        ``clk`` registers, so no chain crosses between the clocks.
-     - scan shift simulation through all twelve chains, with the clocks at
-       independent phases
+     - scan shift simulation of the final netlist through all twelve
+       chains, with ``reg_clk`` 3.7 ns out of phase with ``clk``
+     - 12 chains, 1,317 bits each, 0 wrong
    * - R8
      - Over the snapshot macros M1 to M4 are blocked, so the copy bus cannot
        use M4 there. With the drain's read slices added, a cut across the
@@ -98,8 +121,10 @@ as a result.
      - The bus uses M6 over the macros and M2 to M6 in the row band above
        them, and drops 128 bits at each pair. The drain's slice select is
        chained, so only 128 read bits run east.
-     - global-route congestion map and overflow of the placement trial, in
-       the run records
+     - global-route overflow of the placement trial and of every routed
+       run, detailed routing
+     - run 2: 0 overflow, M6 at 26% of its resources. Run 9: 0 overflow,
+       0 markers after detailed routing, sign-off routing passes
    * - R9
      - A lane carries at most one miss per two cycles, so the sustained rate
        depends on the lane split. With most of the feed on one lane, that
@@ -110,6 +135,8 @@ as a result.
        The specification states 9:7 (56.25%) as the largest split
        (section Lane split).
      - ``workload`` run at an even split. ``split`` run at 9:7
+     - ``workload``: 600 M updates/s, snapshots complete within 377 cycles.
+       ``split``: 600 M updates/s, 371 cycles
    * - R10
      - Ready is still high in the first cycle of the internal reset, so a
        transfer completes and is discarded.
@@ -118,6 +145,7 @@ as a result.
        synchronized reset register.
      - ``resets`` run, which checks that no handshake completes while a
        domain is in reset, for each reset alone in mid-traffic
+     - ``resets`` passes
    * - R11
      - A main reset falls just after the ``clk`` side has raised its
        acknowledge level for a read, and clears the level and the response
@@ -135,6 +163,7 @@ as a result.
        100 ps steps over a read and 400 ps steps over a write, and checks
        one ``reg_ack`` per request with the value or effect from before the
        reset or from after it
+     - ``regreset`` passes
    * - R12
      - With all 256 instruments dirty at a tick and updates at 600 M/s,
        evenly split and each to an uncopied instrument, a lane makes a
@@ -154,3 +183,162 @@ as a result.
        pairs across the tick in the odd slot on one lane and on both lanes
        in the same cycle. Lane pipeline model, against a rival lane at the
        arbiter
+     - ``copyload`` passes. The model passes with no queue overflow
+
+Found during closure
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 23 19 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - C1
+     - The drained-record counter's event was formed from ``snap_ready``
+       within the cycle, so an input arriving 450 ps into the cycle fed a
+       32-bit carry chain, and placement missed setup by 212.4 ps (run 1).
+     - high
+     - Every counter event is registered before its counter, so a counter
+       counts a cycle later (interface, section Counter timing).
+     - placement timing of every later run. ``regs`` run
+     - run 2: setup met at placement (WNS 0). ``regs`` passes
+   * - C2
+     - At ``FWD_DEPTH`` 3 the third window entry is never allocated, and
+       costs about 1,100 cells a lane (run 1).
+     - low
+     - ``FWD_DEPTH`` is 2 (specification, section Forwarding window).
+     - lane pipeline model at depths 2 and 3. The window overflow
+       assertion in every RTL run
+     - both depths reach the same 2,246,224 states. All 12 RTL runs pass
+   * - C3
+     - An outline sized from the Liberty area (373.68 x 186.84 um) starts
+       at 53.0% by the cells' placement footprint (run 2).
+     - medium
+     - The outline stays at 378 x 189 um.
+     - floorplan check, in CI and in ``make checks``
+     - 51.8% of 47,577 um² (run 9)
+   * - C4
+     - Chains stitched by location alone cross between clock-gate branches
+       at almost every hop, and hold repair after the tree stopped at its
+       buffer ceiling with 12,253 buffers and -109.0 ps left (run 4).
+     - high
+     - The stitch keeps the flops behind one clock gate together in runs
+       of at most 64.
+     - clock tree of run 5. Scan shift simulation
+     - run 5: hold before repair -95.7 ps (run 4: -133.5 ps). Run 9: shift
+       simulation 0 wrong
+   * - C5
+     - The tree builder put the 549 clock gates on the macros' tree and
+       balanced the registers against it, with 280 ps of spread, and setup
+       failed by 445 ps after hold repair (run 5).
+     - high
+     - The macros' clock pins come off the net before the tree and hang on
+       taps ahead of the register mean, and the clock gates are clustered in
+       eights within 50 um.
+     - clock tree of run 6 and later. Sign-off clock checks
+     - run 6: spread 114 ps (estimated), setup repaired. Run 9: the tree
+       check passes, spread 160.1 ps at SS with extraction. Port register
+       skew misses (C15)
+   * - C6
+     - Hold repair at global routing stayed at -60.9 ps for over 1,000
+       iterations, whatever its limits (runs 6 and 7).
+     - high
+     - Only setup is repaired at global routing. Hold is to be closed by an
+       ECO on the routed database with extracted parasitics.
+     - hold ECO, sign-off slack
+     - ECO insertion on run 7: every endpoint at 12 ps or more (extracted).
+       ECO not yet enabled. Run 9: hold -79.0 ps at FF on 545 endpoints,
+       open
+   * - C7
+     - The four levels of each live-book column abutted, and each of the 12
+       joints left one M4 spacing marker that no routing pass could clear
+       (run 7).
+     - medium
+     - Levels are set 1.08 um apart, with levels 1 and 3 mirrored about the
+       x axis.
+     - detailed routing, sign-off routing and DRC
+     - runs 8 and 9: 0 markers. Run 9: sign-off routing and DRC pass
+   * - C8
+     - 8 of the 24 scan ports met logic with no port buffer, because the
+       flow buffers its ports before the stitch (run 7).
+     - medium
+     - The stitch puts a buffer beside each scan port.
+     - sign-off port buffer check
+     - 0 unbuffered ports (run 9)
+   * - C9
+     - The reserved bits of the interface showed as constant outputs and
+       unread inputs in the sign-off structure check (run 7).
+     - low
+     - Each is listed in the sign-off configuration with its reason from
+       the interface.
+     - sign-off structure check
+     - passes (second run of run 7, run 9)
+   * - C10
+     - Routing only the hold ECO's nets, with every other wire kept, ran
+       out of memory in one session, and counted 998,551 markers at 30% of
+       its first pass in another (run 7), and 2,614,307 after one pass in
+       a probe (hold ECO routing record).
+     - high
+     - The ECO's routing session removes every signal wire and keeps the
+       guides, which is a full detailed route.
+     - ECO routing run
+     - not run
+   * - C11
+     - The stock final report stopped on the system-reserved obstructions
+       over the notch (ODB-1111, run 7).
+     - medium
+     - ``pre_final.tcl`` keeps those obstructions, which are true of the
+       die.
+     - final stage
+     - runs 7 and 9 wrote the final database and GDS
+   * - C12
+     - The macro grid covered R0 and MY only, so the eight mirrored book
+       macros had no supply straps, and only the final stage found it
+       (PSM-0069, run 8).
+     - high
+     - The macro grid takes all four orientations, and the floorplan stage
+       checks both nets' connectivity right after the grid.
+     - floorplan stage power check. Sign-off grid, macro supply and IR
+       checks
+     - the check fails on run 8's floorplan and passes on run 9's. Run 9:
+       grid and macro supply pass, IR drop 1.11% and 1.14%
+   * - C13
+     - Hold repair after the tree reached the default buffer ceiling at
+       12,234 buffers with -66.7 ps left (RSZ-0060, run 9).
+     - medium
+     - The ceiling is 30%.
+     - clock tree stage, sign-off slack
+     - run 9: every endpoint at the 15 ps margin (estimated) with 16,078
+       buffers. Setup after routing misses by 10.4 ps at SS (C15)
+   * - C14
+     - No clock wire setting makes estimated hold match extracted hold at
+       both SS and FF, because the routed leaf nets lie on M2 and M3 (hold
+       ECO routing record).
+     - medium
+     - None in the estimates. Hold is to be closed on extracted parasitics
+       by the ECO (C6).
+     - sign-off slack
+     - open
+   * - C15
+     - The sign-off run on run 9 found setup -10.4 ps at SS on 2 endpoints,
+       146.1 ps of clock-pin slew at TT on 62 pins, 7 port registers up to
+       64.2 ps off the mean at SS, and data slew over 320 ps on 36 pins at
+       SS.
+     - high
+     - None yet. Nothing repairs the design after routing. Each miss stands
+       in ``signoff/pending``.
+     - sign-off slack, clock and electrical checks
+     - open
+   * - C16
+     - The first grid script built the grid itself before the flow's step
+       built it again, and the second pass reached 42 GB (run 1).
+     - low
+     - The script only defines the grid, and every flow step runs under a
+       16 GB limit.
+     - every later floorplan stage
+     - runs 2 to 9 passed the floorplan stage under the limit

@@ -200,8 +200,8 @@ Timestamp
 Every cycle in which ``ts_tick`` is high is one tick, and ``ts_time`` is
 sampled in that cycle only. A tick is accepted when tick enable is set, no
 snapshot is open, and the set that will fill holds no undrained snapshot.
-Otherwise it is dropped and counted in ``TICK_DROP_COUNT`` one cycle later,
-and the epoch does not advance. Ticks are expected at least 2,048 cycles
+Otherwise it is dropped and counted in ``TICK_DROP_COUNT`` (see Counter
+timing), and the epoch does not advance. Ticks are expected at least 2,048 cycles
 apart.
 
 Snapshot stream
@@ -423,6 +423,45 @@ The register reset changes no register.
 Bits 1:0 of ``STATUS`` rise when the init passes finish, 128 cycles after
 the main domain leaves reset.
 
+Counter timing
+--------------
+
+A read returns the registers as they stand in its access cycle. ``STATUS``,
+``EPOCH`` and ``MAX_LATENCY`` change at the end of the cycle of their event.
+A counter adds an event at the end of the cycle after the event's internal
+cycle, so the first access cycle that returns it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - First access cycle that includes the event
+   * - ``UPDATE_COUNT0``, ``UPDATE_COUNT1``
+     - *c*\ +4 for an update transferred in cycle *c*, or *c*\ +5 if it
+       waits a cycle in the ingress register for its slot
+   * - ``HIT_COUNT``
+     - one cycle later than ``UPDATE_COUNT`` for the same update
+   * - ``DROP_COUNT``
+     - *c*\ +3 for a malformed word transferred in cycle *c*
+   * - ``TICK_DROP_COUNT``
+     - *t*\ +3 for a tick dropped in cycle *t*
+   * - ``EPOCH``
+     - *t*\ +1 for a tick accepted in cycle *t*
+   * - ``SNAPSHOT_COUNT``
+     - *x*\ +2 for a snapshot that completes in cycle *x* (the last cycle
+       in which ``STATUS`` bit 2 is set)
+   * - ``MAX_LATENCY``
+     - *x*\ +1
+   * - ``COPY_UPDATE_COUNT``, ``COPY_SWEEP_COUNT``
+     - no later than the access cycle in which ``SNAPSHOT_COUNT`` first
+       includes the snapshot that the copy belongs to
+   * - ``DRAIN_RECORD_COUNT``
+     - *p*\ +2 for beat 3 of a record taken in cycle *p*
+
+Each record of a snapshot is one copy, so the two copy counters together
+grow by the record count of every snapshot.
+
 Control bits
 ------------
 
@@ -589,9 +628,12 @@ Requests that meet
      - Counters are read-only, so the write is ignored and the event is
        counted. A write to ``CTRL`` changes it at the end of the access
        cycle, so an event in that cycle sees the old value
-   * - A read of a counter, ``EPOCH`` or ``STATUS`` in the cycle it changes
-     - Returns the value before the change. A counter counts an event one
-       clk cycle after the event
+   * - A read of a counter, ``EPOCH``, ``MAX_LATENCY`` or ``STATUS`` and
+       the event that changes it
+     - The read returns the whole value from before the event or from after
+       it, never a mix. Which one follows from the access cycle (see Counter
+       timing), which the requester cannot see, so for the requester the
+       order is free
    * - Both lanes count one event in the same cycle
      - The counter adds 2
    * - Drain enable cleared during a drain
@@ -607,6 +649,42 @@ Requests that meet
        set must fill again makes the next tick drop
    * - Records of one snapshot
      - The order is free. Each instrument appears at most once
+   * - Update words for one instrument on both lanes
+     - They cannot meet on the instrument, because each lane applies only
+       its own instruments. The word on the wrong lane is dropped and
+       counted
+   * - An update and the sweeper on one instrument that is still uncopied
+       for the open snapshot S
+     - Exactly one of them copies it, whichever comes first. The record in
+       snapshot S is the same either way: every update of epoch S and none
+       of a later epoch. Whether ``COPY_UPDATE_COUNT`` or
+       ``COPY_SWEEP_COUNT`` counts it is free
+   * - Copies from both lanes in the same cycle
+     - Both are appended to the filling set, one after the other. Their
+       order is free
+   * - A tick in the cycle in which the open snapshot completes
+     - Dropped and counted, because the snapshot is still open in that
+       cycle. A tick one cycle later can be accepted
+   * - A tick in the cycle in which the last beat of the set that will fill
+       is taken
+     - Dropped and counted, because that set still holds its snapshot in
+       that cycle. A tick one cycle later can be accepted
+   * - A snapshot completing in the cycle in which the last beat of the
+       other set is taken
+     - Both take effect: the completed set starts to hold its snapshot and
+       the drained set is free
+   * - A new snapshot and a drain in progress
+     - They never meet on a set. A tick is accepted only when the set that
+       will fill holds no undrained snapshot, so the filling set is never
+       the one being drained
+   * - A tick accepted before both init passes have finished
+     - Accepted (if tick enable is already set). The snapshot holds no
+       records, since the main reset left no instrument changed, and it
+       completes only after both init passes
+   * - Lane enable cleared by a write while the lane's valid is high in the
+       access cycle
+     - The word is taken in the access cycle if ready was high, and ready
+       is low from the next cycle
    * - An update valid held across a main reset
      - Taken once after the reset, when ready rises
    * - A beat offered across a main reset

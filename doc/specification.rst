@@ -694,7 +694,9 @@ y = 104 to 189, which is 30.0% of the box. The L has 50,022 um², and its
 core, inside a 2.16 um margin, has 47,577 um², which cells and macros fill to
 51.8%. The next smaller box on the same grid (373.68 x 186.84 um) starts at
 53.0%, so this is the outline nearest the 52% target. The notch carries no
-rows, grid or routing.
+rows and no grid, and every routing layer is blocked over it, so the block
+puts no shape there. The floorplan stage stops if any routing layer is left
+open over the notch.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -705,7 +707,7 @@ rows, grid or routing.
      - Contents
    * - Lane 0
      - west block, y 94.5 to 187
-     - bid column (MY and R180, pins east) at x 24.2 to 40.9, ask column
+     - bid column (MY and R180, pins east) at x 24.1 to 40.9, ask column
        (R0 and MX, pins west) at x 80.9 to 97.6, lane logic, window and
        epoch table in the 40 um channel between, ingress at the west edge
    * - Lane 1
@@ -726,20 +728,66 @@ rows, grid or routing.
      - east end of the strip
      - the output queue beside the east pins
 
-The macros' pins are on their west face in R0, so every column is oriented
-with its pins toward the logic channel it serves. Macros lie on the
-placement site grid in x. In y, macros in R0 and MY lie on a 2.16 um grid,
-the least common multiple of the 0.27 um row height and the 48 nm M4 pitch,
-so that every macro pin lies on an M4 track; a macro mirrored about the x
-axis (MX, R180) has its pins on tracks at an odd multiple of 1.08 um, which
-is also on the row grid. Each lane column holds four 21.60 um macros set
-1.08 um apart, 89.64 um in all, centred in its half, with levels 1 and 3
-mirrored about the x axis. Abutted, the macros broke the M4 spacing rule at
-every joint, since each macro's lowest signal pin lies 48 nm above its lower
-edge; with the gaps and the mirroring, those lower edges face a gap and the
-other joints meet upper edge to upper edge. The four snapshot
-pairs repeat at a 57.44 um pitch (two macros, the 14 um channel and the
-10 um gap), starting 7 um east of the inner corner.
+The macros are placed by ``flow/scripts/macros.tcl``, which finds them by
+master and reads lane, entry, slice and set from their instance names. Every
+column is oriented with its pins toward the logic channel it serves (a macro
+has its pins on its west face in R0). Macros lie on the placement site grid
+in x. In y, macros in R0 and MY lie on a 2.16 um grid, the least common
+multiple of the 0.27 um row height and the 48 nm M4 pitch, so that every
+macro pin lies on an M4 track. A macro mirrored about the x axis (MX, R180)
+has its pins on tracks at an odd multiple of 1.08 um, which is also on the
+row grid. Each lane column holds four 21.60 um macros set 1.08 um apart,
+89.64 um in all, centred in its half, with levels 1 and 3 mirrored about the
+x axis. Abutted, the macros broke the M4 spacing rule at every joint, since
+each macro's lowest signal pin lies 48 nm above its lower edge (run 7). With
+the gaps and the mirroring, those lower edges face a gap and the other joints
+meet upper edge to upper edge. The four snapshot pairs repeat at a 57.44 um
+pitch (two macros, the 14 um channel and the 10 um gap), starting 7 um east
+of the inner corner.
+
+.. list-table:: Macro placement of run 9 (um)
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Macros
+     - Orientation
+     - x
+     - y
+   * - ``u_lane0.g_macro[0]`` to ``[3]`` (bid levels 0 to 3)
+     - MY, R180, MY, R180
+     - 24.138 to 40.858
+     - 97.20 to 186.84
+   * - ``u_lane0.g_macro[4]`` to ``[7]`` (ask levels 0 to 3)
+     - R0, MX, R0, MX
+     - 80.892 to 97.612
+     - 97.20 to 186.84
+   * - ``u_lane1.g_macro[0]`` to ``[3]``
+     - MY, R180, MY, R180
+     - 24.138 to 40.858
+     - 4.32 to 93.96
+   * - ``u_lane1.g_macro[4]`` to ``[7]``
+     - R0, MX, R0, MX
+     - 80.892 to 97.612
+     - 4.32 to 93.96
+   * - ``u_snap_buffer.g_slice[0]`` to ``[3]``, ``u_ram_a`` (set A)
+     - MY
+     - from 133.002, 190.458, 247.860, 305.316
+     - 2.16 to 86.16
+   * - ``u_snap_buffer.g_slice[0]`` to ``[3]``, ``u_ram_b`` (set B)
+     - R0
+     - from 163.728, 221.184, 278.586, 336.042
+     - 2.16 to 86.16
+
+Level *k* of a lane column starts 22.68 *k* um above the column's lowest
+edge, and every snapshot macro is 16.72 um wide. The snapshot pairs lie
+57.40 to 57.46 um apart once snapped to the 0.054 um site grid. Rows inside a
+macro's 2 um keep-out are cut, so no cell sits against a macro's pins, and
+tap cells stand 25 um apart, within the 30 um that sign-off allows.
+
+Pins are placed by ``flow/scripts/pins.tcl``, which spreads each group evenly
+along its edge segment, snaps every pin to a track of its layer, and stops
+if any port is left without a place. Their coordinates are listed in the
+integration notes, section Pins.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -749,16 +797,16 @@ pairs repeat at a 57.44 um pitch (two macros, the 14 um channel and the
      - Edge
      - Layers
    * - Update lane 0
-     - west, upper half
+     - west, upper half (y 98.5 to 185)
      - M4, M6
    * - Update lane 1
-     - west, lower half
+     - west, lower half (y 4 to 90.5)
      - M4, M6
    * - ``ts_tick``, ``ts_time``
-     - both notch inner edges, starting at the inner corner
+     - both notch inner edges, starting 2 um from the inner corner
      - M5 on the horizontal edge, M4 and M6 on the vertical edge
    * - Snapshot stream
-     - east, below the notch
+     - east, below the notch (y 4 to 100)
      - M4, M6
    * - Register port, ``reg_clk``, ``reg_rst_n``
      - south, x 104 to 132, below the control logic
@@ -776,49 +824,126 @@ then east with the merged bus below the notch. The macros block M1 to M4, so
 over the snapshot macros the bus has M6 alone, and M2 to M6 in the row band
 above them. The bus drops 128 bits at each pair. The drain's slice select is
 chained from channel to channel, so only 128 read bits run east, and no cut
-across the strip carries more than about 540 signals.
+across the strip carries more than about 540 signals. Signals are routed on
+M2 to M7.
 
 Clock tree and scan
 ===================
 
 ``clk`` enters on the south edge below the centroid of the L and drives one
 tree over registers and clock gates. The macros' clock pins are taken off
-the clock net before the tree is built, because the tree builder would
-otherwise put them on its macro tree and delay the registers to match. After
-the tree, each book column (four macros) and each snapshot pair (two
-macros) gets one buffer, driven from the tree net whose arrival comes
-nearest a target 60 ps ahead of the register mean. That covers the macros'
-55 ps derated hold and gives the read paths 60 ps more setup time.
-``reg_clk`` has its own small tree.
+the clock net before the tree is built (``pre_cts.tcl``), because the tree
+builder would otherwise put them on its macro tree and delay the registers
+to match. After the tree, ``post_cts.tcl`` gives each book column (four
+macros) and each snapshot pair (two macros) one ``BUFx12f`` tap. Its input
+is the output of a tree buffer found by walking the tree from the clock port
+through buffers only, so that no tap hangs below a clock gate. The buffer is
+chosen for the arrival nearest a target 60 ps ahead of the register mean,
+with 0.1 ps charged per um of wire to the group, and chosen once more when
+the tap's own delay is known. The lead covers the macros' 55 ps derated hold
+and gives the read paths that much more setup time. ``reg_clk`` has its own
+small tree.
 
-The tree builder treats the 549 clock gates as macro sinks, clusters them
-within 50 um, and balances their subtrees against the ungated registers
-with delay buffers. Clock wires are estimated on M5 while the tree is built
-and routed on M4 to M7.
+The tree builder treats the 549 clock gates as macro sinks, clusters them in
+eights within 50 um as it does the registers, and balances their subtrees
+against the ungated registers with delay buffers. While the tree is built
+and repaired, clock wires are estimated as M5. After the tree, timing is
+repaired against the constraints read again with propagated clocks, because
+the port budgets count from the built tree. Hold is repaired there to a
+15 ps margin with estimated wires, with the ``HB`` delay cells allowed and a
+ceiling of 30% more instances. At global routing only setup is repaired. The
+trunk of the tree is routed on M4 to M7, while the router keeps the leaf
+nets on the signal layers (M2 and M3), where they are slower than estimated.
+Nothing is repaired after routing, so the hold misses that the estimates hid
+remain (run 9, see Sizes and margins).
+
+.. list-table:: Clock tree of run 9
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` arrival at the 13,826 registers, mean (ps)
+     - 437.0
+     - 343.4
+     - 290.4
+   * - ``clk`` arrival, earliest to latest register (ps)
+     - 369.0 to 529.1
+     - 285.1 to 437.3
+     - 236.4 to 386.5
+   * - ``clk`` arrival at the 24 macros, mean (ps)
+     - 373.3
+     - 294.2
+     - 250.1
+   * - Macros ahead of the register mean (ps)
+     - 63.7
+     - 49.2
+     - 40.3
+   * - ``clk`` arrival at the 549 clock gates, earliest to latest (ps)
+     - 252.7 to 399.3
+     - 198.5 to 326.1
+     - 167.6 to 285.4
+   * - ``reg_clk`` arrival at the 59 registers, mean (ps)
+     - 67.2
+     - 51.1
+     - 41.9
+
+The arrivals are midpoints of the early and late arrival on run 9's final
+database with its extracted SPEF, one corner per session. The tree holds
+2,565 ``BUFx24`` clock buffers, 55 delay buffers, 675 dummy loads, the 549
+clock gates and the 8 macro taps. A register sits 9 to 14 buffers and gates
+below the clock port, and a macro 6 to 10. The sign-off run measured
+146.1 ps of clock-pin slew at TT (62 of 13,885 pins over 60 ps), and
+16,078 hold buffers stand in the design after the tree.
 
 Clock gates are explicit ``bse_clock_gate`` instances on wide enabled
 registers (window entries, copy queue entries, order table rows, drain
 queue entries, counters), with the test enable on ``scan_en``.
 
 Full scan uses twelve chains with ``scan_in[11:0]`` and ``scan_out[11:0]``,
-stitched by placement after global placement. Chain 11 holds the ``reg_clk``
-registers alone, and chains 0 to 10 hold the ``clk`` registers in about
-equal lengths. No shift path therefore crosses between the clocks, which
-stay asynchronous in ``shift`` and could not time a lockup latch. No chain
-ends on the first flop of a synchronizer. Each scan port has its own port
-buffer, put in by the stitch, since the flow's port buffering comes before
-the chains give the scan ports their loads. In the RTL, ``scan_out`` is tied
-low and ``scan_in`` is unused, so that RTL, netlist and LEF have the same
-ports.
+stitched by ``scan_stitch.tcl`` after global placement, when every flop has
+a place. Chain 11 holds the ``reg_clk`` registers alone, and chains 0 to 10
+hold the ``clk`` registers in about equal lengths, in regions of equal flop
+count from west to east. No shift path therefore crosses between the
+clocks, which stay asynchronous in ``shift`` and could not time a lockup
+latch, and the block has none. Within a region a chain runs up the west half
+and back down the east half, so that both ends lie near the scan pins on the
+south edge. The flops behind one clock gate stay together in runs of at most
+64, because a hop between clock branches sees their skew as hold: stitched
+by location alone, the chains needed 12,253 hold buffers and still missed
+(run 4). No chain ends on the first flop of a synchronizer, whose second
+flop always follows it. Each stage shifts from ``SI`` to ``QN``, so a chain
+of odd length inverts its data.
+
+.. list-table:: Chain lengths of run 9
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Chains
+     - Flops
+   * - 0 to 10 (``clk``)
+     - 1,257, 1,270, 1,301, 1,217, 1,296, 1,216, 1,241, 1,260, 1,257,
+       1,254, 1,257
+   * - 11 (``reg_clk``)
+     - 59
+
+Each scan port has its own port buffer, put in by the stitch, since the
+flow's port buffering comes before the chains give the scan ports their
+loads. In the RTL, ``scan_out`` is tied low and ``scan_in`` is unused, so
+that RTL, netlist and LEF have the same ports.
 
 Power grid
 ==========
 
 The grid has followpin rails on M1 and M2, vertical straps on M5 and
 horizontal straps on M6 over the whole L, and vertical M7 straps that are
-the block's supply pins, fed by the top level. Each macro gets M5 straps of
-its own over it, which join its M4 supply rails and connect up to M6. The
-notch carries no grid. No shape of any kind lies above M7.
+the block's supply pins, fed by the top level. The rails join the M5 straps
+through a via stack from M2. Each macro, in every orientation that the
+floorplan gives it, gets M5 straps of its own over it, which join its M4
+supply rails and connect up to M6. The notch carries no grid. No shape of
+any kind lies above M7.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +973,7 @@ notch carries no grid. No shape of any kind lies above M7.
      - vertical
      - 0.544
      - 12.0
-     - supply pins
+     - supply pins, 31 for each net in run 9
 
 Vias from M6 to M7 are placed with a 78 nm cut pitch, because the grid
 generator would otherwise pack V6 cuts 34 nm apart, closer than the rules
@@ -857,10 +982,18 @@ allow.
 Straps may take no more than 25% of the M6 or of the M7 tracks. A track is
 lost to a strap when a minimum-width wire on it would come closer to the
 strap than the 72 nm wide-metal spacing (see Strap shares for the figures).
+Right after the grid, ``pdn_share.tcl`` measures the shares and runs the
+power-grid connectivity check on both nets, and the floorplan stage stops if
+a share exceeds 25% or a shape is cut off. In run 8 the macro grid covered
+R0 and MY only, and the eight mirrored macros were left without straps
+until the final stage found them.
 
-The static drop limit is 2.5% of the supply on each rail, for this level
-alone, with 4 mW per 256x128 macro and 2 mW per 128x64 macro at full load.
-The macros then draw 64 mW in all.
+Sign-off holds this level to a static drop of 2.5% of the supply on each
+rail, with 4 mW per 256x128 macro and 2 mW per 128x64 macro at full load (the
+macros then draw 64 mW in all). The drops of the levels add, so the chip
+shares its 2.5% between this level and the top level (integration notes,
+section Static IR drop). Run 9 measured 1.11% on ``VDD`` and 1.14% on
+``VSS`` at sign-off, with every M7 strap held at the supply.
 
 Sizes and margins
 =================
@@ -892,6 +1025,14 @@ macro timing rests on the typical-only model.
      - −190 to −250
    * - Estimated slack
      - 650 to 710
+
+The built design does not fail here. In the sign-off run on run 9 the worst
+setup path at SS is the order-table lookup, from ``u_drain.read_address[3]``
+to ``u_snap_buffer.read_instrument[5]``, which misses by 10.4 ps on 2
+endpoints with the 16,078 hold buffers in place (run 7 met setup by
++25.8 ps with 11,749). The worst hold path is inside the copy queue, from
+``u_copy_arb.g_queue[1].entry1_q[227]`` to ``entry0_q[227]``, at -79.0 ps at
+FF. Both are open items.
 
 Copy bus
 --------
@@ -974,4 +1115,6 @@ M7, which holds 7.25 and 11.25 tracks on average.
      - 25%
 
 The flow measures the share on the placed grid along a cut across the whole
-die and stops if either layer exceeds 25%.
+die and stops if either layer exceeds 25%. On run 9's final database the
+project's strap check measured 14.3% of the M6 and 11.7% of the M7 track
+length (62 M7 straps touching 682 of 5,906 tracks).

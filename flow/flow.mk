@@ -8,6 +8,8 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/coquina_bse/base
 
 # The platform sets its own list, so this one must come from the command line. ABC maps
 # everything to SLVT when it may, so synthesis gets LVT alone and repair may use SLVT.
+# The *xp* pattern also bars the delay cells HB1xp67 to HB4xp67, which the hold repairs
+# after the tree and in the ECO free for themselves (post_cts.tcl, eco_repair.tcl).
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
