@@ -88,6 +88,13 @@ views: flow-final
 check-views:
 	$(VIEW_PYTHON) tests/check_views.py --views $(VIEW_OUT) --config flow/config.mk $(VIEW_CHECK_ARGS)
 
+# floorplan and clock-tree pictures of the final database (runs/layout.png is one)
+.PHONY: pictures
+pictures: flow-final
+	mkdir -p build/pictures
+	openroad -python -no_init -exit flow/scripts/floorplan_picture.py $(FLOW_RESULTS)/6_final.odb \
+	  build/pictures/floorplan.png build/pictures/clock_tree.png
+
 # the whole sign-off: flow to GDS, the command, and the project's own checks
 signoff: flow-final
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/coquina_bse

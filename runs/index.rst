@@ -20,8 +20,14 @@ records below give the cause and the fix of each run that decided something.
      - Overflow
      - DRC count
      - Cell area (um2)
+     - Hold cells
+     - Register clock latency, mean (ps, flow's WC libraries)
+     - Latency spread, min to max (ps, WC)
      - Record
    * - 1
+     - none (no tree)
+     - no tree
+     - no tree
      - ``FWD_DEPTH`` 3
      - detailed placement
      - -212.4
@@ -32,6 +38,9 @@ records below give the cause and the fix of each run that decided something.
      - 24,736 (Liberty area, with macros)
      - `Run 1 <run01_first_placement.rst>`_
    * - 2
+     - none (no tree)
+     - no tree
+     - no tree
      - ``FWD_DEPTH`` 2, counter events registered
      - detailed placement, global route trial
      - 0.0
@@ -50,6 +59,9 @@ records below give the cause and the fix of each run that decided something.
      - not run
      - not run
      - start utilization 53.0%, outline restored
+     - none (no tree)
+     - no tree
+     - no tree
      - `Run 2 <run02_window_and_counters.rst>`_
    * - 4
      - as run 2, chains stitched by location
@@ -60,6 +72,9 @@ records below give the cause and the fix of each run that decided something.
      - not run
      - not run
      - not reached
+     - 12,253 when repair stopped
+     - not recorded
+     - not recorded
      - `Run 4 <run04_clock_tree_hold.rst>`_
    * - 5
      - as run 2, chains grouped by clock gate
@@ -70,6 +85,9 @@ records below give the cause and the fix of each run that decided something.
      - not run
      - not run
      - +4.8% in hold buffers
+     - 13,584
+     - not recorded
+     - not recorded
      - `Run 5 <run05_clock_tree_skew.rst>`_
    * - 6
      - as run 5 (frozen RTL)
@@ -80,6 +98,9 @@ records below give the cause and the fix of each run that decided something.
      - 0
      - not run
      - 27,221 (after the tree)
+     - 11,749
+     - 471.0 (estimated)
+     - 410.0 to 523.7 (estimated)
      - `Run 6 <run06_macro_taps.rst>`_
    * - 7
      - as run 6
@@ -90,6 +111,9 @@ records below give the cause and the fix of each run that decided something.
      - 0
      - 12 (abutted macros)
      - 62,800 logic cells
+     - 11,749, and 1,065 ECO delay cells not routed
+     - 471.0 (estimated, same tree as run 6)
+     - 410.0 to 523.7 (estimated)
      - `Run 7 <run07_route.rst>`_
    * - 8
      - as run 7; book macros 1.08 um apart, scan port buffers
@@ -102,6 +126,9 @@ records below give the cause and the fix of each run that decided something.
      - 0
      - 0 (ninth pass)
      - 12,128 hold buffers after the tree
+     - 12,128
+     - not recorded
+     - not recorded
      - `Run 8 <run08_macro_gaps.rst>`_
    * - 9
      - as run 8; macro grid in every orientation, power check after the
@@ -113,7 +140,28 @@ records below give the cause and the fix of each run that decided something.
      - 0
      - 0 (ninth pass; sign-off routing passes)
      - 67,266 placed cells, 16,078 hold buffers after the tree
+     - 16,078
+     - 470.8 estimated, 469.9 extracted
+     - 418.9 to 543.8 estimated, 396.6 to 573.2 extracted
      - `Run 9 <run09_macro_grid.rst>`_
 
+   * - 10
+     - as run 9 (placement of run 9); leaf buffers at their registers, a
+       tap for each macro pair, clock buffers for early port registers,
+       delay cells for hold, the ECO on the routed database
+     - GDS and a whole sign-off run
+     - -15.6 (sign-off, SS; 2 endpoints)
+     - -24.7 (sign-off, SS)
+     - -3.8 (sign-off, FF; 1 endpoint)
+     - 0
+     - 0 (ninth pass of the ECO's route; sign-off routing passes)
+     - 59,189 standard cells, 10,760 (sign-off cell area)
+     - 7,944 (6,687 after the tree, 1,257 in the ECO), 13.4%
+     - 468.0 estimated, 457.9 extracted (before the ECO)
+     - 417.3 to 526.3 estimated, 389.5 to 513.2 extracted
+     - `Run 10 <run10_tree_and_eco.rst>`_
+
 Probes that changed no design: `hold ECO routing and estimated hold
-<eco_routing_trial.rst>`_ (on run 7's databases).
+<eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9
+<hold_classes.rst>`_, and the tree variants and the routed ECO on run 9's
+database in `run 10's record <run10_tree_and_eco.rst>`_.
