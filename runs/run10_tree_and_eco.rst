@@ -255,11 +255,39 @@ What is left, and why:
 - **Clock slew.** Three register clock pins in lane 1 at 77.9 ps, one leaf
   net; not analysed further.
 
-The margins of the ECO are therefore the next change: the full route after
-it moved slack by up to 26 ps. A run with 25 ps for setup and hold and 30%
-for slew and capacitance was started on run 10's routed database and had
-not finished when this record was written; its hold repair placed 6,823
-cells, so the margin costs most of the hold-cell saving.
+ECO margins
+===========
+
+The full route after the ECO moved slack by up to 26 ps, so wider margins
+were tried on run 10's routed database, the ECO's repair session alone (no
+route; scratch builds, the slew and capacitance margin passed as a setting):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold / setup margin (ps), slew and capacitance margin
+     - Hold after slew and setup repair (WC / BC)
+     - Outcome
+   * - 15 / 5, 10% (run 10)
+     - -2.4 / -34.0 ps
+     - 1,282 cells added; setup +10.3 ps at WC
+   * - 25 / 25, 30%
+     - -35.3 / -54.1 ps
+     - stopped at the 10% buffer ceiling (RSZ-0060) after 6,823 hold cells
+   * - 25 / 20, 10%
+     - -2.4 / -34.0 ps
+     - stopped at the 10% buffer ceiling after 6,796 hold cells
+   * - 20 / 15, 20%
+     - -2.4 / -34.0 ps
+     - 9,001 cells added (94 for slew); setup +7.9 ps at WC, under its margin
+
+Hold slack at BC lies densely between 15 and 25 ps, so every ps of hold
+margin costs hundreds of cells, and the hold cells eat the setup margin in
+turn. A wider margin is not the way to absorb the reroute. The next steps are
+a second, small repair round on the routed ECO database for the few points
+left (3 pins of slew, 1 hold and 2 setup endpoints), and routing that does
+not move the untouched nets (the router's incremental passes, which failed
+here with the ECO's cells in place, are to be understood first).
 
 Not done in this run: chain order by clock leaf after the tree, lockup
 latches between branches, one tree for the gated and ungated registers
