@@ -135,8 +135,8 @@ Design review
        The specification states 9:7 (56.25%) as the largest split
        (section Lane split).
      - ``workload`` run at an even split. ``split`` run at 9:7
-     - ``workload``: 600 M updates/s, snapshots complete within 377 cycles.
-       ``split``: 600 M updates/s, 371 cycles
+     - ``workload`` and ``split`` meet the rate and the snapshot bound (the
+       figures are in the release notes, section Results)
    * - R10
      - Ready is still high in the first cycle of the internal reset, so a
        transfer completes and is discarded.
@@ -231,7 +231,7 @@ Found during closure
        of at most 64.
      - clock tree of run 5. Scan shift simulation
      - run 5: hold before repair -95.7 ps (run 4: -133.5 ps). Run 9: shift
-       simulation 0 wrong
+       simulation passes (R7)
    * - C5
      - The tree builder put the 549 clock gates on the macros' tree and
        balanced the registers against it, with 280 ps of spread, and setup
@@ -242,8 +242,8 @@ Found during closure
        eights within 50 um.
      - clock tree of run 6 and later. Sign-off clock checks
      - run 6: spread 114 ps (estimated), setup repaired. Run 9: the tree
-       check passes, spread 160.1 ps at SS with extraction. Port register
-       skew misses (C15)
+       check passes (spread in the integration notes, section Insertion
+       delay). Port register skew misses (C15)
    * - C6
      - Hold repair at global routing stayed at -60.9 ps for over 1,000
        iterations, whatever its limits (runs 6 and 7).
@@ -262,7 +262,7 @@ Found during closure
      - Levels are set 1.08 um apart, with levels 1 and 3 mirrored about the
        x axis.
      - detailed routing, sign-off routing and DRC
-     - runs 8 and 9: 0 markers. Run 9: sign-off routing and DRC pass
+     - run 8: 0 markers. Run 9: as R8, and DRC passes
    * - C8
      - 8 of the 24 scan ports met logic with no port buffer, because the
        flow buffers its ports before the stitch (run 7).
@@ -306,7 +306,8 @@ Found during closure
      - floorplan stage power check. Sign-off grid, macro supply and IR
        checks
      - the check fails on run 8's floorplan and passes on run 9's. Run 9:
-       grid and macro supply pass, IR drop 1.11% and 1.14%
+       grid, macro supply and IR drop pass (integration notes, section
+       Static IR drop)
    * - C13
      - Hold repair after the tree reached the default buffer ceiling at
        12,234 buffers with -66.7 ps left (RSZ-0060, run 9).
@@ -314,7 +315,7 @@ Found during closure
      - The ceiling is 30%.
      - clock tree stage, sign-off slack
      - run 9: every endpoint at the 15 ps margin (estimated) with 16,078
-       buffers. Setup after routing misses by 10.4 ps at SS (C15)
+       buffers. Setup after routing misses at SS (C15)
    * - C14
      - No clock wire setting makes estimated hold match extracted hold at
        both SS and FF, because the routed leaf nets lie on M2 and M3 (hold

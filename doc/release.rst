@@ -5,12 +5,12 @@ Coquina-BSE 1.0 release notes (draft)
 Coquina-BSE 1.0 is the first release of the book snapshot capture engine of
 the recorder chip, hardened flat as ``coquina_bse`` in ASAP7 at 900 MHz on
 the seven-metal stack. It is built from the frozen RTL of commit e132dbb by
-the flow of commit 4bbb12f (run 9).
+the flow of commit 7326170 (run 10).
 
-**This release is not signed off.** The whole sign-off run on run 9's GDS
+**This release is not signed off.** The whole sign-off run on run 10's GDS
 (signoff 1.6d, ``--record``) ended in SIGNOFF FAIL, with 25 checks passed
 and the slack, clocks and electrical checks failed. Every figure below is
-run 9's and will be replaced by that of the sign-off run.
+run 10's.
 
 Contents
 ========
@@ -31,7 +31,8 @@ Contents
    * - Flow
      - the seven-metal platform trim, synthesis, floorplan, macro and pin
        placement, power grid, scan swap and stitch, clock tree and repair
-       scripts, and the hold ECO scripts (not enabled)
+       scripts, and the repair of the routed database with its detailed
+       route
    * - Sign-off
      - ``signoff/coquina_bse.toml`` with the locked limits, and
        ``signoff/pending`` with every open item
@@ -42,19 +43,25 @@ Contents
      - ``runs/``, with the table of runs and a record of each run that
        decided something
    * - Hand-off views
-     - built by ``make views`` from run 9: GDS, abstract LEF, netlist, SDC,
-       and SPEF and Liberty timing model for SS, TT and FF
+     - built by ``make views`` from run 10's final database: GDS, abstract
+       LEF, the synthesized, scan, final and LVS netlists, SDC for
+       ``func``, ``shift`` and the flow, and for each of SS, TT and FF a
+       SPEF, a Liberty timing model and the model's SDC. The manifest
+       records the checkout that wrote them (commit d77d762 with five
+       changed files), the database and a checksum of every file.
+       ``make check-views`` passes 19 of its 22 checks and fails the
+       Liberty model against flat timing at SS, TT and FF (see Open items)
 
-Results of run 9
-================
+Results
+=======
 
-.. list-table::
+.. list-table:: Results of run 10
    :header-rows: 1
    :widths: 34 28 38
 
    * - Target
      - Specification
-     - Run 9
+     - Run 10
    * - Sustained update rate
      - at least 600 M updates/s
      - 600 M updates/s (``workload``)
@@ -69,16 +76,17 @@ Results of run 9
      - 100% and 100%, 29 of 30 and 20 of 20
    * - Setup, ``func``, SS / TT / FF
      - WNS 0
-     - -10.4 ps (2 endpoints) / +210.7 ps / +305.0 ps, **miss**
+     - -15.6 ps / +192.5 ps / +285.9 ps, **miss**
    * - Hold, SS / TT / FF
      - WNS 0
-     - -41.5 / -64.7 / -79.0 ps, **miss**
+     - +20.7 / +9.8 / -3.8 ps, **miss**
    * - Clocks
      - clock-pin slew 60 ps at TT, port registers within 55.6 ps of the mean
-     - 146.1 ps on 62 pins, 7 port registers up to 64.2 ps off, **miss**
+     - clock-pin slew 77.9 ps at TT, every port register within the limit
+       (worst 52.9 ps at SS), **miss**
    * - Electrical
-     - Liberty and SDC slew limits
-     - 36 pins over 320 ps at SS, 4 at TT, 16 at FF, **miss**
+     - Liberty and SDC slew and capacitance limits
+     - slew up to 553.9 ps and capacitance up to 28.8 fF at SS, **miss**
    * - Routing, DRC, LVS
      - clean
      - 0 markers, DRC and LVS pass
@@ -90,7 +98,7 @@ Results of run 9
      - 14.3% and 11.7%
    * - SLVT share
      - at most 35%
-     - 0.4%
+     - 0.5%
    * - GDS layers
      - nothing above M7
      - top metal M7
@@ -100,7 +108,7 @@ Results of run 9
        0 wrong
    * - Power at 900 MHz, TT, workload
      - figure
-     - 143.3 mW
+     - 142.8 mW
 
 Open items
 ==========
@@ -112,32 +120,30 @@ Each item below stands in ``signoff/pending`` with its figure and cause.
    :widths: 22 78
 
    * - Item
-     - Run 9 and cause
+     - Run 10 and cause
    * - Setup
-     - -10.4 ps at SS on 2 of 30,580 endpoints (TNS -18.4 ps), from
-       ``u_drain.read_address[3]`` to ``u_snap_buffer.read_instrument[5]``.
-       Run 7 met setup by +25.8 ps. Run 9 carries 16,078 hold buffers from
-       the tree stage against run 7's 11,749, and setup is not repaired
-       after routing
+     - 2 of 30,580 endpoints miss at SS (TNS -24.7 ps), worst from
+       ``u_regs.increments_q[14]`` to ``u_regs.g_counter[7].count_q[31]``
+       through a 152 ps hold delay cell that the repair after the tree put
+       on the counter's carry path. The repair of the routed database left
+       +10.3 ps at WC with extracted parasitics and a 5 ps margin, and its
+       full detailed route and sign-off's libraries took 26 ps
    * - Hold
-     - misses at every corner in both modes: -41.5 ps at SS (21 endpoints),
-       -64.7 ps at TT (254), -79.0 ps at FF (545), worst from
-       ``u_copy_arb.g_queue[1].entry1_q[227]`` to ``entry0_q[227]``. Hold is
-       repaired after the tree with estimated wires, and the routed leaf
-       nets on M2 and M3 are slower. The hold ECO on the routed database
-       is off, since routing only its nets failed, and the full detailed
-       route that it now needs has not been run
+     - 1 of 30,586 endpoints misses at FF, the scan input
+       ``u_lane1.u_pipe.g_window[1].record_q[383]/SI``, in both modes. The
+       15 ps margin of the routed repair at BC did not cover its own full
+       reroute
    * - Clock-pin slew
-     - 146.1 ps at TT on 62 of 13,885 pins (limit 60 ps), worst
-       ``u_snap_buffer.g_slice[1].write_data_q[33]``. Not repaired after
-       routing
-   * - Port register skew
-     - 7 of 571 port registers beyond the ``clk`` limit at SS, worst
-       ``u_regs.ctrl_q[1]`` 64.2 ps before the mean (limit 55.6 ps), and 2
-       at TT
-   * - Data slew
-     - over 320 ps on 36 pins at SS (338.6 ps), 4 at TT, 16 at FF. Not
-       repaired after routing
+     - 3 of 13,885 clock pins over 60 ps at TT, worst
+       ``u_lane1.u_pipe.result_record_q[354]``, all on one leaf net
+   * - Data slew and capacitance
+     - 8 pins over 320 ps at SS, 2 at TT and none at FF, and 3 pins over
+       the 23.04 fF limit at every corner, on long-wire buffers that the
+       routed repair placed on estimated wires before its route
+   * - Liberty models
+     - clock-to-output of ``snap_*`` 10.5 / 9.7 / 9.6 ps earlier than flat
+       timing at SS / TT / FF (the view check allows 5 ps), because the
+       model leaves out the wire from the output driver to its pin
 
 Notes for integration
 =====================
@@ -146,15 +152,15 @@ The integration notes give the pins, supply straps, clock insertion delay,
 port budgets, resets, scan chains and views of this release. Three limits
 of the release matter to the top level:
 
-- The abstract LEF has the bounding box as its size and covers the notch
-  with obstructions on every layer, so the notch must be freed at the top
-  level before the timestamp unit is placed.
+- The abstract LEF cannot describe the L. Its size is the bounding box, and
+  its obstructions leave the notch free, so the top level must let the
+  timestamp unit overlap the block's bounding box in the notch.
 - The IR figures hold every M7 strap at the supply along its whole length.
   The drop along the straps from where the top level feeds them has not
   been analysed.
-- The Liberty models carry no crosstalk, model ``func`` only, and rest on
-  the typical-only SRAM models, so every arc through a macro is an
-  estimate.
+- The Liberty models carry no crosstalk, model ``func`` only, give an early
+  clock-to-output on ``snap_*`` (see Open items), and rest on the
+  typical-only SRAM models, so every arc through a macro is an estimate.
 
 One mutant survives in the mutant run: an inverted clock on one order-table
 row gate, which loads the same values half a cycle early and changes no

@@ -686,17 +686,17 @@ Floorplan
 The die is L-shaped. Its bounding box is twice as wide as it is tall, and
 the chip's timestamp unit fills a north-east notch of about 30% of the box.
 The plan's first estimate was a box of 364 x 182 um. The outline is sized
-from the synthesized netlist of the frozen RTL (``FWD_DEPTH`` = 2): 48,441
-cells, 13,885 of them flops, with a Liberty area of 24,163 um² including the
-macros. By placement footprint the cells and macros take 24,644 um². The die
-is fixed at a box of 378 x 189 um with the notch from x = 126 to 378 and
-y = 104 to 189, which is 30.0% of the box. The L has 50,022 um², and its
-core, inside a 2.16 um margin, has 47,577 um², which cells and macros fill to
-51.8%. The next smaller box on the same grid (373.68 x 186.84 um) starts at
-53.0%, so this is the outline nearest the 52% target. The notch carries no
-rows and no grid, and every routing layer is blocked over it, so the block
-puts no shape there. The floorplan stage stops if any routing layer is left
-open over the notch.
+from the synthesized netlist of the frozen RTL (``FWD_DEPTH`` = 2) in run 2:
+48,441 cells, 13,885 of them flops, with a Liberty area of 24,163 um²
+including the macros. By placement footprint the cells and macros take
+24,644 um². The die is fixed at a box of 378 x 189 um with the notch from
+x = 126 to 378 and y = 104 to 189, which is 30.0% of the box. The L has
+50,022 um², and its core, inside a 2.16 um margin, has 47,577 um², which
+cells and macros fill to 51.8%. The next smaller box on the same grid
+(373.68 x 186.84 um) starts at 53.0%, so this is the outline nearest the 52%
+target. The notch carries no rows and no grid, and every routing layer is
+blocked over it, so the block puts no shape there. The floorplan stage stops
+if any routing layer is left open over the notch.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -854,49 +854,17 @@ the port budgets count from the built tree. Hold is repaired there to a
 ceiling of 30% more instances. At global routing only setup is repaired. The
 trunk of the tree is routed on M4 to M7, while the router keeps the leaf
 nets on the signal layers (M2 and M3), where they are slower than estimated.
-Nothing is repaired after routing, so the hold misses that the estimates hid
-remain (run 9, see Sizes and margins).
+In run 9 nothing was repaired after routing, so the hold misses that the
+estimates hid remained. Run 10 added a repair of slew, setup and hold on the
+routed database with extracted parasitics, followed by a full detailed route
+(see the record of run 10).
 
-.. list-table:: Clock tree of run 9
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - ``clk`` arrival at the 13,826 registers, mean (ps)
-     - 437.0
-     - 343.4
-     - 290.4
-   * - ``clk`` arrival, earliest to latest register (ps)
-     - 369.0 to 529.1
-     - 285.1 to 437.3
-     - 236.4 to 386.5
-   * - ``clk`` arrival at the 24 macros, mean (ps)
-     - 373.3
-     - 294.2
-     - 250.1
-   * - Macros ahead of the register mean (ps)
-     - 63.7
-     - 49.2
-     - 40.3
-   * - ``clk`` arrival at the 549 clock gates, earliest to latest (ps)
-     - 252.7 to 399.3
-     - 198.5 to 326.1
-     - 167.6 to 285.4
-   * - ``reg_clk`` arrival at the 59 registers, mean (ps)
-     - 67.2
-     - 51.1
-     - 41.9
-
-The arrivals are midpoints of the early and late arrival on run 9's final
-database with its extracted SPEF, one corner per session. The tree holds
-2,565 ``BUFx24`` clock buffers, 55 delay buffers, 675 dummy loads, the 549
-clock gates and the 8 macro taps. A register sits 9 to 14 buffers and gates
-below the clock port, and a macro 6 to 10. The sign-off run measured
-146.1 ps of clock-pin slew at TT (62 of 13,885 pins over 60 ps), and
-16,078 hold buffers stand in the design after the tree.
+The clock arrival at the registers, macros and clock gates at SS, TT and FF
+is given in the integration notes, section Insertion delay. The tree of
+run 9 holds 2,565 ``BUFx24`` clock buffers, 55 delay buffers, 675 dummy
+loads, the 549 clock gates and the 8 macro taps. A register sits 9 to 14
+buffers and gates below the clock port, and a macro 6 to 10. Hold repair
+after the tree left 16,078 hold buffers in run 9's design.
 
 Clock gates are explicit ``bse_clock_gate`` instances on wide enabled
 registers (window entries, copy queue entries, order table rows, drain
@@ -915,19 +883,8 @@ south edge. The flops behind one clock gate stay together in runs of at most
 by location alone, the chains needed 12,253 hold buffers and still missed
 (run 4). No chain ends on the first flop of a synchronizer, whose second
 flop always follows it. Each stage shifts from ``SI`` to ``QN``, so a chain
-of odd length inverts its data.
-
-.. list-table:: Chain lengths of run 9
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Chains
-     - Flops
-   * - 0 to 10 (``clk``)
-     - 1,257, 1,270, 1,301, 1,217, 1,296, 1,216, 1,241, 1,260, 1,257,
-       1,254, 1,257
-   * - 11 (``reg_clk``)
-     - 59
+of odd length inverts its data. The length of each chain is given in the
+integration notes, section Scan.
 
 Each scan port has its own port buffer, put in by the stitch, since the
 flow's port buffering comes before the chains give the scan ports their
@@ -973,7 +930,7 @@ any kind lies above M7.
      - vertical
      - 0.544
      - 12.0
-     - supply pins, 31 for each net in run 9
+     - supply pins (integration notes, section Supply)
 
 Vias from M6 to M7 are placed with a 78 nm cut pitch, because the grid
 generator would otherwise pack V6 cuts 34 nm apart, closer than the rules
@@ -991,9 +948,9 @@ until the final stage found them.
 Sign-off holds this level to a static drop of 2.5% of the supply on each
 rail, with 4 mW per 256x128 macro and 2 mW per 128x64 macro at full load (the
 macros then draw 64 mW in all). The drops of the levels add, so the chip
-shares its 2.5% between this level and the top level (integration notes,
-section Static IR drop). Run 9 measured 1.11% on ``VDD`` and 1.14% on
-``VSS`` at sign-off, with every M7 strap held at the supply.
+shares its 2.5% between this level and the top level. The drop measured at
+sign-off and the share left to the top level are given in the integration
+notes, section Static IR drop.
 
 Sizes and margins
 =================
@@ -1026,13 +983,8 @@ macro timing rests on the typical-only model.
    * - Estimated slack
      - 650 to 710
 
-The built design does not fail here. In the sign-off run on run 9 the worst
-setup path at SS is the order-table lookup, from ``u_drain.read_address[3]``
-to ``u_snap_buffer.read_instrument[5]``, which misses by 10.4 ps on 2
-endpoints with the 16,078 hold buffers in place (run 7 met setup by
-+25.8 ps with 11,749). The worst hold path is inside the copy queue, from
-``u_copy_arb.g_queue[1].entry1_q[227]`` to ``entry0_q[227]``, at -79.0 ps at
-FF. Both are open items.
+The built design does not fail on this path. The paths that miss in the
+sign-off run are listed in the release notes, section Open items.
 
 Copy bus
 --------
@@ -1115,6 +1067,6 @@ M7, which holds 7.25 and 11.25 tracks on average.
      - 25%
 
 The flow measures the share on the placed grid along a cut across the whole
-die and stops if either layer exceeds 25%. On run 9's final database the
-project's strap check measured 14.3% of the M6 and 11.7% of the M7 track
-length (62 M7 straps touching 682 of 5,906 tracks).
+die and stops if either layer exceeds 25%. The project's strap check
+measures the final database by track length, and its result is given in the
+release notes, section Results.
