@@ -27,6 +27,17 @@ ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK
 FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_DRT_END_ITER=20
 FLOW_ECO_ENABLE := 1
 
+# The second round on the routed ECO database (flow/scripts/eco_fix.tcl): delay cells on
+# paths short of setup shrink, clock sinks far from their leaf move to a nearer leaf of the
+# same gate, then slew, setup and hold repair with at most ECO_FIX_MAX_CELLS new cells.
+# Only the changed nets lose their wires (eco_fix_route.tcl). The round is off: on run 10's
+# database its repair met every target with extracted parasitics, but the detailed router
+# kept about 3,000 markers after two passes, so the stage does not yet finish clean.
+FLOW_FIX_SETTINGS := ECO_FIX_CLOCK_SLEW=55 ECO_FIX_CLOCK_SHIFT=20 ECO_FIX_SETUP_MARGIN=5 \
+  ECO_FIX_HOLD_MARGIN=10 ECO_FIX_MAX_CELLS=300 ECO_FIX_DRT_END_ITER=20 \
+  ECO_FIX_DRT_RETRIES=5
+FLOW_FIX_ENABLE := 0
+
 # stage inputs
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 FLOW_SYNTH_INPUTS := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v)) $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
@@ -55,6 +66,7 @@ FLOW_KEY_PLACE := $(FLOW_KEY_FLOORPLAN)$(call flow_hash,$(FLOW_PLACE_INPUTS))$(c
 FLOW_KEY_CTS := $(FLOW_KEY_PLACE)$(call flow_hash,$(FLOW_CTS_INPUTS))$(call flow_config_section,clock tree,routing)
 FLOW_KEY_ROUTE := $(FLOW_KEY_CTS)$(call flow_hash,$(FLOW_ROUTE_INPUTS))$(call flow_config_section,routing,end)
 FLOW_KEY_ECO := $(FLOW_KEY_ROUTE)$(call flow_hash,$(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl)$(call flow_text_hash,$(FLOW_ECO_SETTINGS) $(FLOW_ECO_ENABLE))
+FLOW_KEY_FIX := $(FLOW_KEY_ECO)$(call flow_hash,$(FLOW_SCRIPTS)/eco_fix_extract.tcl $(FLOW_SCRIPTS)/eco_fix.tcl $(FLOW_SCRIPTS)/eco_fix_route.tcl)$(call flow_text_hash,$(FLOW_FIX_SETTINGS) $(FLOW_FIX_ENABLE))
 
 $(call flow_write_key,synth,$(shell echo $(FLOW_KEY_SYNTH) | sha256sum | cut -c1-64))
 $(call flow_write_key,floorplan,$(shell echo $(FLOW_KEY_FLOORPLAN) | sha256sum | cut -c1-64))
@@ -63,7 +75,8 @@ $(call flow_write_key,cts,$(shell echo $(FLOW_KEY_CTS) | sha256sum | cut -c1-64)
 $(call flow_write_key,grt,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
 $(call flow_write_key,route,$(shell echo $(FLOW_KEY_ROUTE) | sha256sum | cut -c1-64))
 $(call flow_write_key,eco,$(shell echo $(FLOW_KEY_ECO) | sha256sum | cut -c1-64))
-$(call flow_write_key,final,$(shell echo $(FLOW_KEY_ECO)$(call flow_hash,$(FLOW_SCRIPTS)/pre_final.tcl) | sha256sum | cut -c1-64))
+$(call flow_write_key,fix,$(shell echo $(FLOW_KEY_FIX) | sha256sum | cut -c1-64))
+$(call flow_write_key,final,$(shell echo $(FLOW_KEY_FIX)$(call flow_hash,$(FLOW_SCRIPTS)/pre_final.tcl) | sha256sum | cut -c1-64))
 
 # stages, each leaving its databases in FLOW_RESULTS
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key | build/stamps/platform.done
@@ -104,11 +117,28 @@ else
 endif
 	cp $< $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/eco.done
+# the second round reads the ECO's routed database (or the route's, with the ECO off) and
+# leaves its own in 5_route.odb, which the final stage reads
+FLOW_FIX_INPUT := $(if $(filter 1,$(FLOW_ECO_ENABLE)),5_4_eco.odb,5_3_fillcell.odb)
+$(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.key $(FLOW_STAMPS)/eco.done
+ifeq ($(FLOW_FIX_ENABLE),1)
+	$(ORFS) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_FIX_SETTINGS) ECO_FIX_INPUT=$(FLOW_FIX_INPUT) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_extract
+	$(ORFS) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_FIX_SETTINGS) ECO_FIX_INPUT=$(FLOW_FIX_INPUT) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix
+	$(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_FIX_SETTINGS) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_route
+	cp $(FLOW_RESULTS)/5_5_eco_fix.odb $(FLOW_RESULTS)/5_route.odb
+else
+	cp $(FLOW_RESULTS)/$(FLOW_FIX_INPUT) $(FLOW_RESULTS)/5_route.odb
+endif
+	cp $< $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/fix.done
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' PRE_FINAL_REPORT_TCL=$(FLOW_SCRIPTS)/pre_final.tcl do-finish do-gds
 	cp $< $@
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-fix flow-final
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
 flow-place: $(FLOW_STAMPS)/place.done
@@ -116,6 +146,7 @@ flow-cts: $(FLOW_STAMPS)/cts.done
 flow-grt: $(FLOW_STAMPS)/grt.done
 flow-route: $(FLOW_STAMPS)/route.done
 flow-eco: $(FLOW_STAMPS)/eco.done
+flow-fix: $(FLOW_STAMPS)/fix.done
 flow-final: $(FLOW_STAMPS)/final.done
 
 # floorplan targets held against the placed database
