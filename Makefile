@@ -95,9 +95,11 @@ pictures: flow-final
 	openroad -python -no_init -exit flow/scripts/floorplan_picture.py $(FLOW_RESULTS)/6_final.odb \
 	  build/pictures/floorplan.png build/pictures/clock_tree.png
 
-# the whole sign-off: flow to GDS, the command, and the project's own checks
+# the whole sign-off: flow to GDS, the command, and the project's own checks; the release
+# run is make signoff SIGNOFF_ARGS='--release --record'
+SIGNOFF_ARGS ?=
 signoff: flow-final
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/coquina_bse
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/coquina_bse
 	$(MAKE) checks
 
 clean:
