@@ -10,15 +10,15 @@ recomputed budgets of the outline, macro area, pin counts, longest path,
 copy bus, port budgets, macro hold at FF, snapshot bound, drain time and
 strap shares closed, and the snapshot pairs were spaced about 10 um apart as
 a result. Faults found later, while the flow was brought to GDS, follow as
-C1 to C16 with the run record that found them.
+C1 to C20 with the run record that found them.
 
 Testbench runs are named by their ``+test=`` value. Their results are those
-of the whole sign-off run on run 9 (signoff 1.6d), which ran each of them on
+of the whole sign-off run on run 11, the release run (signoff 1.6d), which ran each of them on
 the RTL and on the synthesized and final netlists. The two Murphi models
 (the snapshot protocol model and the lane pipeline model) are run by
 ``make model``, and their results are those recorded in the specification,
-section Protocol models. ``make checks`` results are those of run 9's final
-database.
+section Protocol models. ``make checks`` results are those of run 11's final
+database, unless a row names another run.
 
 Design review
 =============
@@ -331,10 +331,11 @@ Found during closure
        64.2 ps off the mean at SS, and data slew over 320 ps on 36 pins at
        SS.
      - high
-     - None yet. Nothing repairs the design after routing. Each miss stands
-       in ``signoff/pending``.
+     - The ECO on the routed database (run 10) and the tree changes of
+       run 10. Each remaining miss stands in ``signoff/pending``.
      - sign-off slack, clock and electrical checks
-     - open
+     - run 11: port skew passes. Setup -15.6 ps on 2 endpoints, clock-pin
+       slew on 3 pins, data slew on 8 pins remain (C17 to C19). Open
    * - C16
      - The first grid script built the grid itself before the flow's step
        built it again, and the second pass reached 42 GB (run 1).
@@ -343,3 +344,47 @@ Found during closure
        16 GB limit.
      - every later floorplan stage
      - runs 2 to 9 passed the floorplan stage under the limit
+   * - C17
+     - The hold repair after the tree put a 151 ps HB4xp67 on one branch of
+       ``u_regs.increments_q[14]``, the start of the counter carry path, so
+       setup at SS misses by 15.6 ps while hold through the cell has 78.6 ps
+       to spare at FF (run 10).
+     - medium
+     - The second repair round shrinks such a cell in place (HB4 to HB1 here)
+       while hold through it keeps 10 ps. The round is off (C20).
+     - sign-off slack; the round's own report on run 10's database
+     - run 11: -15.6 ps at SS. The round on run 10's database: +15.5 ps at
+       WC before its route. Open
+   * - C18
+     - The routed ECO's slew repair took the freed HB1xp67 delay cells as
+       long-wire buffers (``wire18291``, ``wire18297`` to ``wire18299``),
+       which drive 24 to 29 fF (run 10).
+     - medium
+     - The second round's slew repair resizes them with extracted
+       parasitics (to BUFx2). The round is off (C20).
+     - sign-off electrical checks
+     - run 11: 8 slew and 3 capacitance misses. Open
+   * - C19
+     - Moving each leaf buffer to the centre of its registers left
+       ``clkbuf_leaf_30_u_lane1.u_pipe.copy_clk`` between two groups 46 um
+       apart, and three registers 31 to 35 um from their leaf (run 10).
+     - medium
+     - The second round moves a clock sink over 55 ps of slew at WC to a
+       nearer leaf of the same clock gate. The round is off (C20).
+     - sign-off clock checks
+     - run 11: 3 pins at 77.9 ps at TT. Open
+   * - C20
+     - ``extract_parasitics`` re-encodes the wires it reads, so a database
+       written after it in the same session carries altered wires: the
+       detailed router then counted 1.53 million markers in its first pass
+       while routing 41 nets (run 11's record).
+     - high
+     - The second round extracts in a session of its own that writes only
+       the SPEF. Its route still had 3,045 markers after two passes, 3,030 of
+       them metal spacing on M1 and M2 between clock-tree nets or other
+       signal nets and the supply rails. With the non-default rules taken
+       off, a probe route finished clean. The round stays off until it has
+       a sign-off run.
+     - the router's own check (``drt::check_drc``), the round's route
+     - 235 markers on the repaired database before its route, as on the
+       routed ECO database (236). Open

@@ -1,16 +1,20 @@
-========================================
-Coquina-BSE 1.0 release notes (draft)
-========================================
+===============================
+Coquina-BSE 1.0 release notes
+===============================
 
 Coquina-BSE 1.0 is the first release of the book snapshot capture engine of
 the recorder chip, hardened flat as ``coquina_bse`` in ASAP7 at 900 MHz on
 the seven-metal stack. It is built from the frozen RTL of commit e132dbb by
-the flow of commit 7326170 (run 10).
+the flow and configuration of commit e88d20f. The release run (run 11)
+built it from a fresh clone of that commit with an empty ``build/``, and
+the commit tagged ``v1.0`` adds the run's records and these notes.
 
-**This release is not signed off.** The whole sign-off run on run 10's GDS
+**This release is not signed off.** The whole sign-off run on run 11's GDS
 (signoff 1.6d, ``--record``) ended in SIGNOFF FAIL, with 25 checks passed
-and the slack, clocks and electrical checks failed. Every figure below is
-run 10's.
+and the slack, clocks and electrical checks failed, and
+``signoff run --release`` fails on the same open items. Run 11's final
+database equals run 10's (the same DEF and netlist), so run 10's records
+describe it. Every figure below is run 11's.
 
 Contents
 ========
@@ -43,25 +47,26 @@ Contents
      - ``runs/``, with the table of runs and a record of each run that
        decided something
    * - Hand-off views
-     - built by ``make views`` from run 10's final database: GDS, abstract
+     - built by ``make views`` from run 11's final database: GDS, abstract
        LEF, the synthesized, scan, final and LVS netlists, SDC for
        ``func``, ``shift`` and the flow, and for each of SS, TT and FF a
        SPEF, a Liberty timing model and the model's SDC. The manifest
-       records the checkout that wrote them (commit d77d762 with five
-       changed files), the database and a checksum of every file.
-       ``make check-views`` passes 19 of its 22 checks and fails the
-       Liberty model against flat timing at SS, TT and FF (see Open items)
+       records the commit, the database, the sign-off run and a checksum
+       of every file. ``make check-views`` passes 19 of its 22 checks and
+       fails the Liberty model against flat timing at SS, TT and FF (see
+       Open items). Its eight self-tests, each on a corrupted copy of a
+       view, fail as they must (run 11)
 
 Results
 =======
 
-.. list-table:: Results of run 10
+.. list-table:: Results of run 11
    :header-rows: 1
    :widths: 34 28 38
 
    * - Target
      - Specification
-     - Run 10
+     - Run 11
    * - Sustained update rate
      - at least 600 M updates/s
      - 600 M updates/s (``workload``)
@@ -86,7 +91,7 @@ Results
        (worst 52.9 ps at SS), **miss**
    * - Electrical
      - Liberty and SDC slew and capacitance limits
-     - slew up to 553.9 ps and capacitance up to 28.8 fF at SS, **miss**
+     - slew up to 553.9 ps at SS, capacitance up to 28.9 fF at FF, **miss**
    * - Routing, DRC, LVS
      - clean
      - 0 markers, DRC and LVS pass
@@ -120,14 +125,15 @@ Each item below stands in ``signoff/pending`` with its figure and cause.
    :widths: 22 78
 
    * - Item
-     - Run 10 and cause
+     - Run 11 and cause
    * - Setup
      - 2 of 30,580 endpoints miss at SS (TNS -24.7 ps), worst from
        ``u_regs.increments_q[14]`` to ``u_regs.g_counter[7].count_q[31]``
-       through a 152 ps hold delay cell that the repair after the tree put
+       through a 151 ps hold delay cell that the repair after the tree put
        on the counter's carry path. The repair of the routed database left
        +10.3 ps at WC with extracted parasitics and a 5 ps margin, and its
-       full detailed route and sign-off's libraries took 26 ps
+       full detailed route and sign-off's libraries took 26 ps. The second
+       repair round shrinks the cell (see below)
    * - Hold
      - 1 of 30,586 endpoints misses at FF, the scan input
        ``u_lane1.u_pipe.g_window[1].record_q[383]/SI``, in both modes. The
@@ -135,15 +141,26 @@ Each item below stands in ``signoff/pending`` with its figure and cause.
        reroute
    * - Clock-pin slew
      - 3 of 13,885 clock pins over 60 ps at TT, worst
-       ``u_lane1.u_pipe.result_record_q[354]``, all on one leaf net
+       ``u_lane1.u_pipe.result_record_q[354]``, registers 31 to 35 um from
+       their leaf buffer
    * - Data slew and capacitance
      - 8 pins over 320 ps at SS, 2 at TT and none at FF, and 3 pins over
-       the 23.04 fF limit at every corner, on long-wire buffers that the
-       routed repair placed on estimated wires before its route
+       the 23.04 fF limit at every corner, behind four HB1xp67 delay cells
+       that the routed repair's slew repair used as long-wire buffers
    * - Liberty models
      - clock-to-output of ``snap_*`` 10.5 / 9.7 / 9.6 ps earlier than flat
        timing at SS / TT / FF (the view check allows 5 ps), because the
        model leaves out the wire from the output driver to its pin
+
+The second repair round on the routed database (``make flow-fix``) is in
+the release but off. On run 10's database, with extracted parasitics, it
+brought setup to +15.5 ps at WC and hold to +10.3 ps at BC, repaired every
+slew and capacitance miss and moved the three far clock sinks to nearer
+leaves, with 13 new cells and 41 changed nets. Routing those nets with
+every other wire kept left 3,045 markers after two passes, so the release
+keeps the routed ECO's result. A later probe with the non-default rules
+taken off routed them clean, but has no sign-off run yet (run 11's
+record).
 
 Notes for integration
 =====================

@@ -857,7 +857,14 @@ nets on the signal layers (M2 and M3), where they are slower than estimated.
 In run 9 nothing was repaired after routing, so the hold misses that the
 estimates hid remained. Run 10 added a repair of slew, setup and hold on the
 routed database with extracted parasitics, followed by a full detailed route
-(see the record of run 10).
+(see the record of run 10). A second round on the routed database, which
+shrinks delay cells on setup paths, moves far clock sinks to a nearer leaf
+of their clock gate and routes only the changed nets, exists but is off,
+because its route does not yet finish clean (see the record of run 11).
+Run 10's tree (the release's) also moves each leaf buffer to the centre of
+its registers, gives each macro pair a ``BUFx24`` tap and puts a clock
+buffer ahead of early port registers, and its hold repair after the tree
+left 6,687 hold cells, with 1,257 more from the routed ECO.
 
 The clock arrival at the registers, macros and clock gates at SS, TT and FF
 is given in the integration notes, section Insertion delay. The tree of

@@ -30,9 +30,9 @@ FLOW_ECO_ENABLE := 1
 # The second round on the routed ECO database (flow/scripts/eco_fix.tcl): delay cells on
 # paths short of setup shrink, clock sinks far from their leaf move to a nearer leaf of the
 # same gate, then slew, setup and hold repair with at most ECO_FIX_MAX_CELLS new cells.
-# Only the changed nets lose their wires (eco_fix_route.tcl). The round is off: on run 10's
-# database its repair met every target with extracted parasitics, but the detailed router
-# kept about 3,000 markers after two passes, so the stage does not yet finish clean.
+# Only the changed nets lose their wires (eco_fix_route.tcl). The round is off until a
+# sign-off run has been made with it: on run 10's database its route finished clean once
+# the non-default rules came off, in a probe, not in a flow run.
 FLOW_FIX_SETTINGS := ECO_FIX_CLOCK_SLEW=55 ECO_FIX_CLOCK_SHIFT=20 ECO_FIX_SETUP_MARGIN=5 \
   ECO_FIX_HOLD_MARGIN=10 ECO_FIX_MAX_CELLS=300 ECO_FIX_DRT_END_ITER=20 \
   ECO_FIX_DRT_RETRIES=5

@@ -161,6 +161,21 @@ records below give the cause and the fix of each run that decided something.
      - 417.3 to 526.3 estimated, 389.5 to 513.2 extracted
      - `Run 10 <run10_tree_and_eco.rst>`_
 
+   * - 11
+     - as run 10, from a fresh clone of e88d20f with ``build/`` empty (the
+       release run); the second repair round tried on run 10's database
+     - GDS, a whole sign-off run and a release run
+     - -15.6 (sign-off, SS; 2 endpoints)
+     - -24.7 (sign-off, SS)
+     - -3.8 (sign-off, FF; 1 endpoint)
+     - 0
+     - 0 (ninth pass of the ECO's route; sign-off routing passes)
+     - 59,189 standard cells, 10,760 (sign-off cell area)
+     - 7,944, 13.4%
+     - as run 10 (same final database)
+     - as run 10
+     - `Run 11 <run11_release.rst>`_
+
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9
 <hold_classes.rst>`_, and the tree variants and the routed ECO on run 9's

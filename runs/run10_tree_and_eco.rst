@@ -178,7 +178,9 @@ the router takes a net with wires as routed and skips it in its first three
 passes, which worked with 40 nets' wires removed and no new cell (2,840
 markers after the first pass), but with the ECO's 2,377 cells placed it
 counted 1.56 million markers at 70% of the first pass, so the ECO's routing
-session removes every signal wire and keeps the guides.
+session removes every signal wire and keeps the guides. Run 11's record
+traces such counts to the wires that ``extract_parasitics`` rewrites in the
+repair session, not to the new cells.
 
 Sign-off
 ========
