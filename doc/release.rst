@@ -11,8 +11,9 @@ the commit tagged ``v1.0`` adds the run's records and these notes.
 
 **This release is not signed off.** The whole sign-off run on run 11's GDS
 (signoff 1.6d, ``--record``) ended in SIGNOFF FAIL, with 25 checks passed
-and the slack, clocks and electrical checks failed, and
-``signoff run --release`` fails on the same open items. Run 11's final
+and the slack, clocks and electrical checks failed. ``signoff run
+--release`` ended in SIGNOFF FAIL on the same three checks, with its
+comparison against the record passing 17 of 17 figures. Run 11's final
 database equals run 10's (the same DEF and netlist), so run 10's records
 describe it. Every figure below is run 11's.
 

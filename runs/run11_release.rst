@@ -245,8 +245,13 @@ Liberty clock-to-output misses as run 10 (10.45, 9.71 and 9.56 ps at SS,
 TT and FF). The manifest was written again after the sign-off run, so that
 it records the report's checksum.
 
-The ``--release`` run started at 05:14 on the same database, after the
-record run, with its own output folder.
+The ``--release`` run (05:14 to 05:58, its own output folder) compared the
+figures with the record and failed on the same three checks:
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL coquina_bse (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The clock arrival table of the integration notes was measured on this
 database with the sign-off run's SPEF (``flow/scripts/clock_arrival.tcl``,

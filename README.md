@@ -25,7 +25,8 @@ grey), no routing.
 from a fresh clone of commit e88d20f with `build/` empty. Its whole
 `signoff run --record` ends in SIGNOFF FAIL with 25 checks passed and 3
 failed (slack, clocks, electrical), each on a handful of points, and
-`signoff run --release` fails on the same items. Its final database is the
+`signoff run --release` ends in SIGNOFF FAIL on the same three checks, with
+its record comparison passing 17 of 17 figures. Its final database is the
 same as run 10's (equal DEF and netlist), so every figure below holds for
 both. The second repair round on the routed database, which met every one
 of these points with extracted parasitics, is off, because routing its
