@@ -264,3 +264,32 @@ one session a corner):
    SS reg_clk registers: 59 pins, mean 67.7, earliest 66.8, latest 69.1, spread 2.3 ps
    SS clk macros: 24 pins, mean 353.8, earliest 325.3, latest 377.6, spread 52.3 ps
    FF clk registers: 13826 pins, mean 279.6, earliest 229.4, latest 338.2, spread 108.9 ps
+
+Second round in the flow, with a 30% slew margin
+================================================
+
+After the release, the round was run as a flow stage on a copy of the
+release build through the ECO, with ``FLOW_FIX_ENABLE`` at 1 and a slew
+margin of 30% instead of 10% in its ``repair_design`` (a local change to
+``flow/flow.mk`` and ``eco_fix.tcl``, not committed), at the committed
+thread counts. The wider margin took 277 new cells and 70 resized ones,
+and 755 nets were routed again. The route needed no retry and ended clean:
+
+::
+
+   cells added 277, resized 70, delay cells made smaller 3, clock sinks moved 4
+   ECO fix: 755 nets to route, the others keep their wires
+   [INFO DRT-0199]   Number of violations = 5857.
+   [INFO DRT-0199]   Number of violations = 403.
+   ...
+   ECO fix: 0 routing markers left
+   ECO fix: routing took 25.6 min
+
+The same scratch OpenSTA check as for the probe read a worse result on its
+final database: setup -31.7 ps at SS (``u_snap_buffer.g_slice[1].write_data_q[68]``),
+hold -23.2 ps at FF (``u_lane1.u_pipe.copy_record_q[426]/D``), 48 pins
+over the slew limit and 1 over the capacitance limit, with clock-pin slew at
+most 50.3 ps. The new buffers, placed for estimated wires, came out slower
+and weaker once routed, as the ECO's did. The margin stays at 10% and the
+round stays off. The sign-off run on this database was not finished when
+this record was written.
