@@ -291,5 +291,5 @@ hold -23.2 ps at FF (``u_lane1.u_pipe.copy_record_q[426]/D``), 48 pins
 over the slew limit and 1 over the capacitance limit, with clock-pin slew at
 most 50.3 ps. The new buffers, placed for estimated wires, came out slower
 and weaker once routed, as the ECO's did. The margin stays at 10% and the
-round stays off. The sign-off run on this database was not finished when
-this record was written.
+round stays off. A sign-off run on this database was started and then
+stopped, since the own check had already decided the setting.
