@@ -6,8 +6,10 @@ Coquina-BSE 1.0 is the first release of the book snapshot capture engine of
 the recorder chip, hardened flat as ``coquina_bse`` in ASAP7 at 900 MHz on
 the seven-metal stack. It is built from the frozen RTL of commit e132dbb by
 the flow and configuration of commit e88d20f. The release run (run 11)
-built it from a fresh clone of that commit with an empty ``build/``, and
-the commit tagged ``v1.0`` adds the run's records and these notes.
+built it with an empty ``build/`` from a fresh clone, of commit befe9ae up
+to the ECO on the routed database and of e88d20f from there, since
+e88d20f changes no input of the earlier stages. The commit tagged ``v1.0``
+adds the run's records and these notes.
 
 **This release is not signed off.** The whole sign-off run on run 11's GDS
 (signoff 1.6d, ``--record``) ended in SIGNOFF FAIL, with 25 checks passed

@@ -22,15 +22,15 @@ grey), no routing.
 ## Status
 
 **Release 1.0, not signed off.** The release run (run 11) rebuilt the block
-from a fresh clone of commit e88d20f with `build/` empty. Its whole
+with `build/` empty from a fresh clone, of befe9ae up to the ECO and then of
+e88d20f, which changes no input of those stages (run 11's record). Its whole
 `signoff run --record` ends in SIGNOFF FAIL with 25 checks passed and 3
 failed (slack, clocks, electrical), each on a handful of points, and
 `signoff run --release` ends in SIGNOFF FAIL on the same three checks, with
 its record comparison passing 17 of 17 figures. Its final database is the
 same as run 10's (equal DEF and netlist), so every figure below holds for
-both. The second repair round on the routed database, which met every one
-of these points with extracted parasitics, is off, because routing its
-changed nets alone does not yet finish clean (see Open).
+both. A second repair round on the routed database is in the flow but off,
+since it has no sign-off run yet (see Open).
 
 | Target | Specification | Measured (run 11) | Source |
 |---|---|---|---|
