@@ -22,21 +22,21 @@ ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK
 
 # The ECO on the routed database (flow/scripts/eco_repair.tcl): data slew and capacitance,
 # setup with a margin of ECO_SETUP_MARGIN and hold with a margin of ECO_HOLD_MARGIN (ps),
-# all with extracted parasitics, then routing of the nets that changed (eco_route.tcl).
-# Sign-off wants hold at +5 ps or more at FF, so the ECO keeps 15 at BC.
-FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_DRT_END_ITER=20
+# all with parasitics extracted in a session of their own (eco_extract.tcl), then routing
+# of the nets that changed, with every other wire kept (eco_route.tcl; a full route only
+# if markers are left). Sign-off wants hold at +5 ps or more at FF, so the ECO keeps 15
+# at BC.
+FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_DRT_END_ITER=20 ECO_DRT_RETRIES=5
 FLOW_ECO_ENABLE := 1
 
 # The second round on the routed ECO database (flow/scripts/eco_fix.tcl): delay cells on
 # paths short of setup shrink, clock sinks far from their leaf move to a nearer leaf of the
 # same gate, then slew, setup and hold repair with at most ECO_FIX_MAX_CELLS new cells.
-# Only the changed nets lose their wires (eco_fix_route.tcl). The round is off until a
-# sign-off run has been made with it: on run 10's database its route finished clean once
-# the non-default rules came off, in a probe, not in a flow run.
+# Only the changed nets lose their wires (eco_fix_route.tcl).
 FLOW_FIX_SETTINGS := ECO_FIX_CLOCK_SLEW=55 ECO_FIX_CLOCK_SHIFT=20 ECO_FIX_SETUP_MARGIN=5 \
   ECO_FIX_HOLD_MARGIN=10 ECO_FIX_MAX_CELLS=300 ECO_FIX_DRT_END_ITER=20 \
   ECO_FIX_DRT_RETRIES=5
-FLOW_FIX_ENABLE := 0
+FLOW_FIX_ENABLE := 1
 
 # stage inputs
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
@@ -65,7 +65,7 @@ FLOW_KEY_FLOORPLAN := $(FLOW_KEY_SYNTH)$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS)
 FLOW_KEY_PLACE := $(FLOW_KEY_FLOORPLAN)$(call flow_hash,$(FLOW_PLACE_INPUTS))$(call flow_config_section,placement,clock tree)
 FLOW_KEY_CTS := $(FLOW_KEY_PLACE)$(call flow_hash,$(FLOW_CTS_INPUTS))$(call flow_config_section,clock tree,routing)
 FLOW_KEY_ROUTE := $(FLOW_KEY_CTS)$(call flow_hash,$(FLOW_ROUTE_INPUTS))$(call flow_config_section,routing,end)
-FLOW_KEY_ECO := $(FLOW_KEY_ROUTE)$(call flow_hash,$(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl)$(call flow_text_hash,$(FLOW_ECO_SETTINGS) $(FLOW_ECO_ENABLE))
+FLOW_KEY_ECO := $(FLOW_KEY_ROUTE)$(call flow_hash,$(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_route.tcl)$(call flow_text_hash,$(FLOW_ECO_SETTINGS) $(FLOW_ECO_ENABLE))
 FLOW_KEY_FIX := $(FLOW_KEY_ECO)$(call flow_hash,$(FLOW_SCRIPTS)/eco_fix_extract.tcl $(FLOW_SCRIPTS)/eco_fix.tcl $(FLOW_SCRIPTS)/eco_fix_route.tcl)$(call flow_text_hash,$(FLOW_FIX_SETTINGS) $(FLOW_FIX_ENABLE))
 
 $(call flow_write_key,synth,$(shell echo $(FLOW_KEY_SYNTH) | sha256sum | cut -c1-64))
@@ -107,6 +107,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 # the ECO starts from the filled route of the stage before, so that it can run again
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 ifeq ($(FLOW_ECO_ENABLE),1)
+	$(ORFS) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 	$(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \

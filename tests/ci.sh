@@ -30,7 +30,7 @@ step floorplan-targets make flow-check-floorplan
 # detailed route of well over an hour, so their scripts are only read here
 step flow-cts make flow-cts
 step routed-stage-scripts tclsh tests/check_tcl_scripts.tcl --self-test \
-  flow/scripts/post_grt.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/post_grt.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_fix_extract.tcl flow/scripts/eco_fix.tcl flow/scripts/eco_fix_route.tcl \
   flow/scripts/pre_final.tcl
 step signoff-early signoff run signoff/coquina_bse.toml --early build/flow/results/asap7/coquina_bse/base/3_place.odb --out build/signoff-ci-early

@@ -15,6 +15,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_FIX_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# load_design leaves the don't-use list to the stage scripts; without it repair_design
+# buffered long wires with the HB1xp67 delay cell (six of its eight new buffers on run 10,
+# one of them behind a 354 ps slew at SS after the route)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -30,6 +30,8 @@ foreach net [$block getNets] {
 puts "ECO fix: $unrouted nets to route, the others keep their wires"
 
 set rpt $::env(REPORTS_DIR)/5_5_eco_fix_drc.rpt
+# a report left by an earlier run must not stand for this one
+file delete -force $rpt
 set drt_args [list -output_drc $rpt -output_maze $::env(RESULTS_DIR)/maze_eco_fix.log -verbose 1 \
   -droute_end_iter $::env(ECO_FIX_DRT_END_ITER)]
 

@@ -1,11 +1,15 @@
-# Repair on the routed database (stage 5_4_eco), with parasitics extracted from its
-# wires: data slew and capacitance, setup, then hold with the delay cells. Reads
-# 5_3_fillcell.odb and writes 5_4_eco_placed.odb, in which the nets that changed have
-# lost their wires and have new guides. eco_route.tcl routes them in a session of its
-# own, since extraction and the detailed router together passed the 16 GB ceiling.
+# Repair on the routed database (stage 5_4_eco), with the parasitics that eco_extract.tcl
+# extracted from its wires in a session of its own: data slew and capacitance, setup, then
+# hold with the delay cells. Reads 5_3_fillcell.odb and writes 5_4_eco_placed.odb, in
+# which the nets that changed have lost their wires and have new guides, and every other
+# net keeps its wires. eco_route.tcl routes them in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# load_design leaves the don't-use list to the stage scripts, and without it repair_design
+# buffered long wires with the HB1xp67 delay cell (four cells in run 10, three of them
+# over the capacitance limit and behind the data slew misses)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -48,10 +52,7 @@ proc net_signatures { block } {
   return $signatures
 }
 
-# extracted parasitics, read for each corner on its own
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# extracted parasitics (eco_extract.tcl), read for each corner on its own
 foreach corner { WC BC } {
   read_spef -corner $corner $spef
 }
