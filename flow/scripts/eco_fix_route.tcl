@@ -36,7 +36,17 @@ set drt_args [list -output_drc $rpt -output_maze $::env(RESULTS_DIR)/maze_eco_fi
   -droute_end_iter $::env(ECO_FIX_DRT_END_ITER)]
 
 # A net whose pin has no access point stops the router with DRT-1231, also where the net
-# was not changed. Such a net loses its wires too, and the router runs again.
+# was not changed. Such a net loses its wires too, and the router runs again. The nets
+# that the stopped attempt had routed so far keep its first-pass wires, which the next
+# attempt takes as routed and never repairs (run 12's ECO route: 889 markers through 20
+# passes), so they lose their wires again as well.
+set open_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend open_nets $net
+  }
+}
 set start [clock seconds]
 set attempts 0
 while { 1 } {
@@ -51,6 +61,14 @@ while { 1 } {
   if { [llength $pins] == 0 || $attempts > $::env(ECO_FIX_DRT_RETRIES) } {
     error "ECO fix: detailed route failed: $message"
   }
+  set cleared 0
+  foreach net $open_nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO fix: $cleared nets routed by the stopped attempt lose their wires again"
   foreach {all pin} $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
@@ -58,6 +76,9 @@ while { 1 } {
     set name [$net getName]
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
+    }
+    if { $net ni $open_nets } {
+      lappend open_nets $net
     }
     puts "ECO fix: $pin has no access point, its net $name is routed again"
   }

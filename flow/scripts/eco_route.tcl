@@ -63,8 +63,18 @@ proc count_markers { rpt } {
 
 # A net whose pin has no access point stops the router with DRT-1231, also where the net
 # was not changed (run 10's second round: an untouched scan-enable pin). Such a net loses
-# its wires too, and the router runs again.
+# its wires too, and the router runs again. The nets that the stopped attempt had routed
+# so far keep its first-pass wires in the database, and the next attempt takes them as
+# routed and never repairs them (run 12: 889 markers, the count at which the stopped
+# attempt ended, left through 20 passes), so they lose their wires again as well.
 proc route_with_retries { block drt_args } {
+  set open_nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend open_nets $net
+    }
+  }
   set attempts 0
   while { 1 } {
     utl::teeStringBegin
@@ -78,12 +88,23 @@ proc route_with_retries { block drt_args } {
     if { [llength $pins] == 0 || $attempts > $::env(ECO_DRT_RETRIES) } {
       error "ECO: detailed route failed: $message"
     }
+    set cleared 0
+    foreach net $open_nets {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "ECO: $cleared nets routed by the stopped attempt lose their wires again"
     foreach {all pin} $pins {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
       set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
+      }
+      if { $net ni $open_nets } {
+        lappend open_nets $net
       }
       puts "ECO: $pin has no access point, its net [$net getName] is routed again"
     }
