@@ -26,7 +26,7 @@ ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK
 # of the nets that changed, with every other wire kept (eco_route.tcl; a full route only
 # if markers are left). Sign-off wants hold at +5 ps or more at FF, so the ECO keeps 15
 # at BC.
-FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_DRT_END_ITER=20 ECO_DRT_RETRIES=5
+FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_DRT_END_ITER=20
 FLOW_ECO_ENABLE := 1
 
 # The second round on the routed ECO database (flow/scripts/eco_fix.tcl): delay cells on
@@ -34,9 +34,22 @@ FLOW_ECO_ENABLE := 1
 # same gate, then slew, setup and hold repair with at most ECO_FIX_MAX_CELLS new cells.
 # Only the changed nets lose their wires (eco_fix_route.tcl).
 FLOW_FIX_SETTINGS := ECO_FIX_CLOCK_SLEW=55 ECO_FIX_CLOCK_SHIFT=20 ECO_FIX_SETUP_MARGIN=5 \
-  ECO_FIX_HOLD_MARGIN=10 ECO_FIX_MAX_CELLS=300 ECO_FIX_DRT_END_ITER=20 \
-  ECO_FIX_DRT_RETRIES=5
+  ECO_FIX_HOLD_MARGIN=10 ECO_FIX_MAX_CELLS=300 ECO_FIX_DRT_END_ITER=20
 FLOW_FIX_ENABLE := 1
+
+# A routing session of the ECO or the second round that the router stops with DRT-1231
+# lists the pin and ends; the stage then starts a new session, at most this many in all,
+# each of which must list a new pin (eco_route.tcl, eco_fix_route.tcl).
+FLOW_ROUTE_SESSIONS := 6
+# $(1): script stem in flow/scripts, $(2): log and list stem, $(3): settings
+flow_route_sessions = rm -f $(FLOW_RESULTS)/$(2)_retry.txt; \
+	for session in $$(seq 1 $(FLOW_ROUTE_SESSIONS)); do \
+	  if $(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(3) \
+	       run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2); then break; fi; \
+	  listed=$$(cat $(FLOW_RESULTS)/$(2)_retry.txt 2>/dev/null | wc -l); \
+	  if [ $$listed -lt $$session ] || [ $$session -eq $(FLOW_ROUTE_SESSIONS) ]; then exit 1; fi; \
+	  cp $(FLOW_LOGS)/$(2).log $(FLOW_LOGS)/$(2)_session$$session.log; \
+	done
 
 # stage inputs
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
@@ -111,8 +124,7 @@ ifeq ($(FLOW_ECO_ENABLE),1)
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	$(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
-	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	$(call flow_route_sessions,eco_route,5_4_eco_route,$(FLOW_ECO_SETTINGS))
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 else
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
@@ -128,8 +140,7 @@ ifeq ($(FLOW_FIX_ENABLE),1)
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_extract
 	$(ORFS) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_FIX_SETTINGS) ECO_FIX_INPUT=$(FLOW_FIX_INPUT) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix
-	$(ORFS) NUM_CORES=12 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_FIX_SETTINGS) \
-	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_route
+	$(call flow_route_sessions,eco_fix_route,5_5_eco_fix_route,$(FLOW_FIX_SETTINGS))
 	cp $(FLOW_RESULTS)/5_5_eco_fix.odb $(FLOW_RESULTS)/5_route.odb
 else
 	cp $(FLOW_RESULTS)/$(FLOW_FIX_INPUT) $(FLOW_RESULTS)/5_route.odb

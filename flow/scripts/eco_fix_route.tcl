@@ -20,6 +20,52 @@ foreach net [$block getNets] {
 }
 puts "ECO fix: non-default rule taken off $ruled nets"
 
+# A net whose pin has no access point stops the router with DRT-1231, also where the net
+# was not changed (run 10's second round: an untouched scan-enable pin). The router keeps
+# what a stopped attempt had done in its own state, so that a second attempt in the same
+# session starts from it: in run 12's ECO route the 889 markers of the stopped first pass
+# stayed through 20 passes, and grew to 2,524 in the next attempt. So the pin goes on a
+# list and the session stops; the stage then starts a new session, in which the net of
+# every listed pin loses its wires before the router runs.
+proc route_or_stop { drt_args retry_file } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$drt_args } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    return
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if { [llength $pins] == 0 } {
+    error "ECO fix: detailed route failed: $message"
+  }
+  set fh [open $retry_file a]
+  foreach {all pin} $pins {
+    puts $fh $pin
+    puts "ECO fix: $pin has no access point, its net is routed again in a new session"
+  }
+  close $fh
+  error "ECO fix: DRT-1231, the stage routes again in a new session"
+}
+
+# nets of pins that stopped an earlier session of this stage
+set retry_file $::env(RESULTS_DIR)/5_5_eco_fix_route_retry.txt
+if { [file exists $retry_file] } {
+  set fh [open $retry_file]
+  foreach pin [split [string trim [read $fh]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst == "NULL" } {
+      error "ECO fix: no instance for the listed pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO fix: $pin stopped an earlier session, its net [$net getName] is routed again"
+  }
+  close $fh
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] == "NULL"
@@ -35,56 +81,10 @@ file delete -force $rpt
 set drt_args [list -output_drc $rpt -output_maze $::env(RESULTS_DIR)/maze_eco_fix.log -verbose 1 \
   -droute_end_iter $::env(ECO_FIX_DRT_END_ITER)]
 
-# A net whose pin has no access point stops the router with DRT-1231, also where the net
-# was not changed. Such a net loses its wires too, and the router runs again. The nets
-# that the stopped attempt had routed so far keep its first-pass wires, which the next
-# attempt takes as routed and never repairs (run 12's ECO route: 889 markers through 20
-# passes), so they lose their wires again as well.
-set open_nets {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] == "NULL"
-       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    lappend open_nets $net
-  }
-}
 set start [clock seconds]
-set attempts 0
-while { 1 } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route {*}$drt_args } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  incr attempts
-  if { [llength $pins] == 0 || $attempts > $::env(ECO_FIX_DRT_RETRIES) } {
-    error "ECO fix: detailed route failed: $message"
-  }
-  set cleared 0
-  foreach net $open_nets {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "ECO fix: $cleared nets routed by the stopped attempt lose their wires again"
-  foreach {all pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-    set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-    set name [$net getName]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if { $net ni $open_nets } {
-      lappend open_nets $net
-    }
-    puts "ECO fix: $pin has no access point, its net $name is routed again"
-  }
-}
+route_or_stop $drt_args $retry_file
 if { [repair_antennas] } {
-  detailed_route {*}$drt_args
+  route_or_stop $drt_args $retry_file
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_fix_antennas.log
 if { ![design_is_routed] } {
