@@ -95,8 +95,10 @@ pictures: flow-final
 	openroad -python -no_init -exit flow/scripts/floorplan_picture.py $(FLOW_RESULTS)/6_final.odb \
 	  build/pictures/floorplan.png build/pictures/clock_tree.png
 
-# the whole sign-off: flow to GDS, the command, and the project's own checks; the release
-# run is make signoff SIGNOFF_ARGS='--release --record'
+# the whole sign-off: flow to GDS, the command, and the project's own checks. The command
+# takes --record and --release only in runs of their own: make signoff
+# SIGNOFF_ARGS='--record -j 12' writes the record, and SIGNOFF_ARGS='--release -j 12'
+# compares a release run with it
 SIGNOFF_ARGS ?=
 signoff: flow-final
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/coquina_bse
