@@ -176,6 +176,23 @@ records below give the cause and the fix of each run that decided something.
      - as run 10
      - `Run 11 <run11_release.rst>`_
 
+   * - 12
+     - as run 10 up to the detailed route; the ECO and the second round with
+       the don't-use list, the ECO's route of the changed nets only, the
+       second round on
+     - GDS and a whole sign-off run, SIGNOFF PASS
+     - +15.7 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0 (after five passes of the ECO's route and four of the second
+       round's; sign-off routing passes)
+     - 59,194 standard cells, 10,761 (sign-off cell area)
+     - 7,949 (6,687 after the tree, 1,262 in the routed repairs), 13.4%
+     - as run 10 (same tree); sign-off mean 426.1 at SS
+     - as run 10
+     - `Run 12 <run12_closure.rst>`_
+
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9
 <hold_classes.rst>`_, and the tree variants and the routed ECO on run 9's

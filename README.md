@@ -21,18 +21,15 @@ grey), no routing.
 
 ## Status
 
-**Release 1.0, not signed off.** The release run (run 11) rebuilt the block
-with `build/` empty from a fresh clone, of befe9ae up to the ECO and then of
-e88d20f, which changes no input of those stages (run 11's record). Its whole
-`signoff run --record` ends in SIGNOFF FAIL with 25 checks passed and 3
-failed (slack, clocks, electrical), each on a handful of points, and
-`signoff run --release` ends in SIGNOFF FAIL on the same three checks, with
-its record comparison passing 17 of 17 figures. Its final database is the
-same as run 10's (equal DEF and netlist), so every figure below holds for
-both. A second repair round on the routed database is in the flow but off,
-since it has no sign-off run yet (see Open).
+**Signed off at run 12.** `make signoff SIGNOFF_ARGS='--record -j 12'` on
+the flow of commit 76aa21b ends in SIGNOFF PASS with 28 checks passed and
+none failed (signoff 1.6d), and `make checks` passes 6 of 6 on its final
+database. Run 12 reused run 10's stages up to the detailed route, whose
+content keys did not change, and rebuilt the routed ECO, the second repair
+round and the final stage (run 12's record). Release 1.0 (run 11, tag
+`v1.0`) came before these fixes and is not signed off.
 
-| Target | Specification | Measured (run 11) | Source |
+| Target | Specification | Measured (run 12) | Source |
 |---|---|---|---|
 | Sustained update rate | at least 600 M updates/s | 600 M updates/s (offered load met, no backlog) | bench `test=workload` |
 | Snapshot complete after its tick | at most 1,024 cycles | 377 cycles | bench `test=workload` |
@@ -41,29 +38,30 @@ since it has no sign-off run yet (see Open).
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off run, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | sign-off run |
 | Equivalence, RTL match, crossings | proved | equiv 6/6, rtl 6/6, crossings 7/7 pass | sign-off run |
-| Cells | about 47,000 | 48,417 synthesized; 59,189 standard cells in the final database, 7,944 of them hold cells | sign-off run |
+| Cells | about 47,000 | 48,417 synthesized; 59,194 standard cells in the final database, 7,949 of them hold cells | sign-off run |
 | Outline | at most 71,442 um2 (bounding box) | 71,442 um2; the L has 50,022 um2, its core 47,577 um2 | sign-off run (goal passes), floorplan check |
 | Starting utilization | 52% | 51.8% of the L-shaped core | floorplan check |
-| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` SS -15.6 ps (2 endpoints, TNS -24.7 ps), TT +192.5, FF +285.9 ps | sign-off run, **miss** |
-| Hold, SS/TT/FF | 0 | +20.7 / +9.8 / -3.8 ps (1 endpoint at FF, a scan input) | sign-off run, **miss** |
-| Detailed routing | no marker | 0 markers (ninth pass of the ECO's route); sign-off routing passes | flow, sign-off run |
+| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` SS +15.7 ps, TT +187.1 ps, FF +283.8 ps; `shift` +4.6 ns or more | sign-off run |
+| Hold, SS/TT/FF | 0 | +20.3 / +16.2 / +6.7 ps | sign-off run |
+| Detailed routing | no marker | 0 markers (ECO and second round routes); sign-off routing passes | flow, sign-off run |
 | DRC (kit deck), LVS | clean | pass, LVS 7/7 | sign-off run |
-| Clocks | built tree, sharp edges, port registers near the mean | port registers within the limit at every corner (52.9 ps at SS, limit 55.6); clock-pin slew 77.9 ps on 3 of 13,885 pins at TT (limit 60) | sign-off run, **miss** |
-| Electrical | Liberty and SDC limits, port buffers | data slew up to 553.9 ps on 8 pins at SS and 2 at TT (limit 320); 3 pins over the 23.04 fF capacitance limit (28.9 fF at FF); every port buffered | sign-off run, **miss** |
+| Clocks | built tree, sharp edges, port registers near the mean | clock-pin slew at most 49.8 ps at TT (limit 60); port registers within the limit at every corner (54.0 ps at SS, limit 55.6) | sign-off run |
+| Electrical | Liberty and SDC limits, port buffers | data slew at most 300.3 ps at SS (limit 320), capacitance at most 15.3 fF (limit 23.04); every port buffered | sign-off run |
 | Power at 900 MHz (workload) | figure | 142.8 mW (TT, macros at their stated power) | sign-off run |
 | Static IR drop | at most 2.5% | 1.11% VDD, 1.14% VSS, fed over the M7 pins | sign-off run |
-| SLVT share | at most 35% | 0.5% (285 of 59,189 cells) | `make checks` |
+| SLVT share | at most 35% | 0.5% (303 of 59,194 cells) | `make checks` |
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 11.7% of the track length | `make checks` |
 | GDS layers | nothing above M7 | top metal M7 | `make checks` |
 | Scan | 12 chains, chain 11 on `reg_clk` alone | shift simulation of the final netlist passes (1,317 bits a chain, 0 wrong) | `make checks` |
 
-The figures come from run 11: the flow and configuration of commit e88d20f
+The figures come from run 12: the flow and configuration of commit 76aa21b
 (frozen RTL of e132dbb), the whole sign-off run on its GDS (signoff 1.6d,
 `--record`; its main figures are in `runs/signoff.csv`) and `make checks` on
-its final database. The command reports the die as its bounding box
-(`die_area_um2` 71,442), not the L. Each run's record under `runs/` gives
-its inputs and excerpts, `signoff/pending` lists every open item with its
-figure and cause, and the release notes (`doc/release.rst`) list the views.
+its final database. The block keeps +15.7 ps of setup at SS and +6.7 ps of
+hold at FF for chip integration. The command reports the die as its
+bounding box (`die_area_um2` 71,442), not the L. Each run's record under
+`runs/` gives its inputs and excerpts, and `signoff/pending` lists what is
+still open.
 
 ## RTL freeze
 
@@ -88,47 +86,29 @@ review or a failing test, recorded under `runs/`.
   macro pair, clock buffers ahead of early port registers, delay cells for
   hold. Port skew passes at every corner.
 - The ECO on the routed database (slew, setup and hold repair with
-  extracted parasitics, then a full detailed route) as a stage of the
-  default flow.
-- The flow to GDS from a clean checkout (run 11) and a whole `signoff run`
-  on it; in that run function, coverage, mutants, gate-level simulation,
-  equivalence, RTL match, crossings, placement, macros, grid, routing,
-  power, IR drop, DRC, LVS, corners, parasitics, SDC, constraints,
-  exceptions and goals pass. The project's own checks (`make checks`) pass
-  6 of 6 on the final database.
+  parasitics extracted in a session of their own, then a route of the
+  changed nets with every other wire kept) and a second, small repair round
+  after it (delay cells on setup paths made smaller, far clock sinks moved
+  to a nearer leaf of their gate, slew, setup and hold repair), both with
+  the flow's don't-use list, as stages of the default flow.
+- Sign-off: run 12's whole `signoff run` ends in SIGNOFF PASS, with setup,
+  hold, clocks and electrical closed, and the project's own checks
+  (`make checks`) pass 6 of 6 on its final database. The flow to GDS from a
+  clean checkout was run for release 1.0 (run 11).
 - Hand-off views (`make views`) with a manifest, and their own checks
   (`make check-views`), each seen to fail on a corrupted copy.
 
 ## Open
 
-Each sign-off item is in `signoff/pending` with its figure. Run 10's record
-gives the causes and run 11's the second repair round.
-
-- Setup (`slack`): -15.6 ps on 2 counter endpoints at SS, behind a 151 ps
-  delay cell that the hold repair after the tree put on the counter's carry
-  path. The ECO kept +10.3 ps at WC, and its full detailed route took 26 ps
-  of it.
-- Hold (`slack`): -3.8 ps on 1 scan input at FF. The ECO's 15 ps margin at
-  BC did not cover its own full reroute.
-- Clocks: 3 clock pins at 77.9 ps of slew at TT (limit 60 ps), registers
-  31 to 35 um from their leaf buffer.
-- Electrical: 8 data pins up to 553.9 ps of slew at SS and 3 pins over the
-  capacitance limit, behind two delay cells that the ECO's slew repair used
-  as buffers on long nets.
-- The second repair round (`make flow-fix`) is off in the release. On run
-  10's database it shrinks the delay cell, resizes the four cells and moves
-  the far clock sinks (13 new cells, 41 changed nets). A probe route of its
-  changed nets with every other wire kept, after the non-default rules came
-  off, finished with 0 markers, and an own OpenSTA check on it read setup
-  +18.2 ps at SS, hold +6.5 ps at FF, clock-pin slew at most 52.5 ps and 2
-  data pins at 354 ps. No sign-off run has been made with it.
 - Hold cells are 13.4% of the standard cells, against an aim of about 5%.
   Chain order by clock leaf after the tree, lockup latches between branches
   and one tree for the gated and ungated registers were not tried.
-- Views: the Liberty model's clock-to-output on `snap_*` is 9.6 to 10.5 ps
-  earlier than flat timing (limit 5 ps), since the model leaves out the wire
-  from the output driver to its pin. The abstract LEF cannot describe the L
-  (the technology has no overlap layer).
+- The port registers' skew at SS is 54.0 ps, within 1.6 ps of its limit.
+- Views: the views delivered with release 1.0 are run 11's. Their Liberty
+  model's clock-to-output on `snap_*` is 9.6 to 10.5 ps earlier than flat
+  timing (limit 5 ps), since the model leaves out the wire from the output
+  driver to its pin (`signoff/pending`). The abstract LEF cannot describe
+  the L (the technology has no overlap layer).
 - Mutant survivor: an inverted clock on one order-table row gate, which
   loads the same values half a cycle early and changes no output in any
   legal sequence.
@@ -141,7 +121,7 @@ gives the causes and run 11's the second repair round.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models (needs the `rumur` package, about ten minutes) |
 | `make platform` | the seven-metal platform, derived from the installed ASAP7 kit |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-fix`, `flow-final` | the flow by stage; a stage reruns when its inputs' content changes; `flow-eco` repairs the routed database and routes it again; `flow-fix` is the second round, off unless `FLOW_FIX_ENABLE` is 1 |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-fix`, `flow-final` | the flow by stage; a stage reruns when its inputs' content changes; `flow-eco` repairs the routed database and routes what changed; `flow-fix` is the second round |
 | `make signoff` | the flow to GDS, a whole `signoff run` (with `SIGNOFF_ARGS`, for example `--record`), and `make checks` |
 | `make views`, `make check-views` | the hand-off views of the final database with their manifest, and their own checks |
 | `make pictures` | the floorplan and clock-tree pictures of the final database |
