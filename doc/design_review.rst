@@ -13,11 +13,11 @@ a result. Faults found later, while the flow was brought to GDS, follow as
 C1 to C20 with the run record that found them.
 
 Testbench runs are named by their ``+test=`` value. Their results are those
-of the whole sign-off run on run 11, the release run (signoff 1.6d), which ran each of them on
-the RTL and on the synthesized and final netlists. The two Murphi models
+of the whole sign-off run on run 12 (signoff 1.6d), which ran each of them
+on the RTL and on the synthesized and final netlists. The two Murphi models
 (the snapshot protocol model and the lane pipeline model) are run by
 ``make model``, and their results are those recorded in the specification,
-section Protocol models. ``make checks`` results are those of run 11's final
+section Protocol models. ``make checks`` results are those of run 12's final
 database, unless a row names another run.
 
 Design review
@@ -123,8 +123,9 @@ Design review
        chained, so only 128 read bits run east.
      - global-route overflow of the placement trial and of every routed
        run, detailed routing
-     - run 2: 0 overflow, M6 at 26% of its resources. Run 9: 0 overflow,
-       0 markers after detailed routing, sign-off routing passes
+     - run 2: 0 overflow, M6 at 26% of its resources. Run 12: 0 overflow,
+       0 markers after the routes of the ECO and the second repair round,
+       sign-off routing passes
    * - R9
      - A lane carries at most one miss per two cycles, so the sustained rate
        depends on the lane split. With most of the feed on one lane, that
@@ -221,7 +222,7 @@ Found during closure
      - medium
      - The outline stays at 378 x 189 um.
      - floorplan check, in CI and in ``make checks``
-     - 51.8% of 47,577 um² (run 9)
+     - 51.8% of 47,577 um² (run 12)
    * - C4
      - Chains stitched by location alone cross between clock-gate branches
        at almost every hop, and hold repair after the tree stopped at its
@@ -230,7 +231,7 @@ Found during closure
      - The stitch keeps the flops behind one clock gate together in runs
        of at most 64.
      - clock tree of run 5. Scan shift simulation
-     - run 5: hold before repair -95.7 ps (run 4: -133.5 ps). Run 9: shift
+     - run 5: hold before repair -95.7 ps (run 4: -133.5 ps). Run 12: shift
        simulation passes (R7)
    * - C5
      - The tree builder put the 549 clock gates on the macros' tree and
@@ -241,9 +242,10 @@ Found during closure
        taps ahead of the register mean, and the clock gates are clustered in
        eights within 50 um.
      - clock tree of run 6 and later. Sign-off clock checks
-     - run 6: spread 114 ps (estimated), setup repaired. Run 9: the tree
+     - run 6: spread 114 ps (estimated), setup repaired. Run 12: the tree
        check passes (spread in the integration notes, section Insertion
-       delay). Port register skew misses (C15)
+       delay), and every port register lies within the limit at every
+       corner (worst 54.0 ps at SS)
    * - C6
      - Hold repair at global routing stayed at -60.9 ps for over 1,000
        iterations, whatever its limits (runs 6 and 7).
@@ -252,8 +254,8 @@ Found during closure
        ECO on the routed database with extracted parasitics.
      - hold ECO, sign-off slack
      - ECO insertion on run 7: every endpoint at 12 ps or more (extracted).
-       ECO not yet enabled. Run 9: hold -79.0 ps at FF on 545 endpoints,
-       open
+       The ECO is a flow stage from run 10. Run 12: hold passes at every
+       corner (+6.7 ps at FF)
    * - C7
      - The four levels of each live-book column abutted, and each of the 12
        joints left one M4 spacing marker that no routing pass could clear
@@ -262,14 +264,14 @@ Found during closure
      - Levels are set 1.08 um apart, with levels 1 and 3 mirrored about the
        x axis.
      - detailed routing, sign-off routing and DRC
-     - run 8: 0 markers. Run 9: as R8, and DRC passes
+     - run 8: 0 markers. Run 12: as R8, and DRC passes
    * - C8
      - 8 of the 24 scan ports met logic with no port buffer, because the
        flow buffers its ports before the stitch (run 7).
      - medium
      - The stitch puts a buffer beside each scan port.
      - sign-off port buffer check
-     - 0 unbuffered ports (run 9)
+     - 0 unbuffered ports (run 12)
    * - C9
      - The reserved bits of the interface showed as constant outputs and
        unread inputs in the sign-off structure check (run 7).
@@ -277,17 +279,20 @@ Found during closure
      - Each is listed in the sign-off configuration with its reason from
        the interface.
      - sign-off structure check
-     - passes (second run of run 7, run 9)
+     - passes (second run of run 7, run 12)
    * - C10
      - Routing only the hold ECO's nets, with every other wire kept, ran
        out of memory in one session, and counted 998,551 markers at 30% of
        its first pass in another (run 7), and 2,614,307 after one pass in
        a probe (hold ECO routing record).
      - high
-     - The ECO's routing session removes every signal wire and keeps the
-       guides, which is a full detailed route.
+     - Runs 10 and 11 routed the whole design again after the ECO. From
+       run 12 the ECO extracts in a session of its own (C20) and routes only
+       the nets it changed. A pin without access point (DRT-1231) ends the
+       routing session, and the stage routes again in a new one.
      - ECO routing run
-     - not run
+     - run 12: 2,445 nets routed in 19.1 min to 0 markers (run 10's full
+       route: 75 min)
    * - C11
      - The stock final report stopped on the system-reserved obstructions
        over the notch (ODB-1111, run 7).
@@ -295,7 +300,7 @@ Found during closure
      - ``pre_final.tcl`` keeps those obstructions, which are true of the
        die.
      - final stage
-     - runs 7 and 9 wrote the final database and GDS
+     - runs 7 and 9 to 12 wrote the final database and GDS
    * - C12
      - The macro grid covered R0 and MY only, so the eight mirrored book
        macros had no supply straps, and only the final stage found it
@@ -305,7 +310,7 @@ Found during closure
        checks both nets' connectivity right after the grid.
      - floorplan stage power check. Sign-off grid, macro supply and IR
        checks
-     - the check fails on run 8's floorplan and passes on run 9's. Run 9:
+     - the check fails on run 8's floorplan and passes on run 9's. Run 12:
        grid, macro supply and IR drop pass (integration notes, section
        Static IR drop)
    * - C13
@@ -315,7 +320,8 @@ Found during closure
      - The ceiling is 30%.
      - clock tree stage, sign-off slack
      - run 9: every endpoint at the 15 ps margin (estimated) with 16,078
-       buffers. Setup after routing misses at SS (C15)
+       buffers. Run 12: setup after routing passes at every corner
+       (+15.7 ps at SS)
    * - C14
      - No clock wire setting makes estimated hold match extracted hold at
        both SS and FF, because the routed leaf nets lie on M2 and M3 (hold
@@ -324,18 +330,20 @@ Found during closure
      - None in the estimates. Hold is to be closed on extracted parasitics
        by the ECO (C6).
      - sign-off slack
-     - open
+     - run 12: hold passes at every corner after the ECO and the second
+       repair round (+6.7 ps at FF)
    * - C15
      - The sign-off run on run 9 found setup -10.4 ps at SS on 2 endpoints,
        146.1 ps of clock-pin slew at TT on 62 pins, 7 port registers up to
        64.2 ps off the mean at SS, and data slew over 320 ps on 36 pins at
        SS.
      - high
-     - The ECO on the routed database (run 10) and the tree changes of
-       run 10. Each remaining miss stands in ``signoff/pending``.
+     - The ECO on the routed database and the tree changes of run 10, and
+       the second repair round of run 12 (C17 to C20).
      - sign-off slack, clock and electrical checks
-     - run 11: port skew passes. Setup -15.6 ps on 2 endpoints, clock-pin
-       slew on 3 pins, data slew on 8 pins remain (C17 to C19). Open
+     - run 12: all pass. Setup +15.7 ps at SS, port registers within
+       54.0 ps of the mean, clock-pin slew at most 49.8 ps at TT, data slew
+       at most 300.3 ps at SS
    * - C16
      - The first grid script built the grid itself before the flow's step
        built it again, and the second pass reached 42 GB (run 1).
@@ -343,48 +351,49 @@ Found during closure
      - The script only defines the grid, and every flow step runs under a
        16 GB limit.
      - every later floorplan stage
-     - runs 2 to 9 passed the floorplan stage under the limit
+     - runs 2 to 9 and 11 passed the floorplan stage under the limit
    * - C17
      - The hold repair after the tree put a 151 ps HB4xp67 on one branch of
        ``u_regs.increments_q[14]``, the start of the counter carry path, so
        setup at SS misses by 15.6 ps while hold through the cell has 78.6 ps
        to spare at FF (run 10).
      - medium
-     - The second repair round shrinks such a cell in place (HB4 to HB1 here)
-       while hold through it keeps 10 ps. The round is off (C20).
-     - sign-off slack; the round's own report on run 10's database
-     - run 11: -15.6 ps at SS. The round on run 10's database: +15.5 ps at
-       WC before its route. Open
+     - The second repair round shrinks such a cell in place while hold
+       through it keeps 10 ps. The round is in the flow from run 12.
+     - sign-off slack; the round's own report
+     - run 12: +15.7 ps at SS, worst from ``ts_tick``. From -10.0 ps at WC
+       after the ECO's route, the round shrank ``hold18759`` and
+       ``hold13850``, and ``hold18875`` stays an HB4xp67
    * - C18
      - The routed ECO's slew repair took the freed HB1xp67 delay cells as
        long-wire buffers (``wire18291``, ``wire18297`` to ``wire18299``),
        which drive 24 to 29 fF (run 10).
      - medium
-     - The second round's slew repair resizes them with extracted
-       parasitics (to BUFx2). The round is off (C20).
+     - The ECO and the second round keep the flow's don't-use list, so the
+       delay cells serve the hold repair only (run 12).
      - sign-off electrical checks
-     - run 11: 8 slew and 3 capacitance misses. Open
+     - run 12: no slew or capacitance miss (worst 300.3 ps at SS and
+       15.3 fF at FF)
    * - C19
      - Moving each leaf buffer to the centre of its registers left
        ``clkbuf_leaf_30_u_lane1.u_pipe.copy_clk`` between two groups 46 um
        apart, and three registers 31 to 35 um from their leaf (run 10).
      - medium
      - The second round moves a clock sink over 55 ps of slew at WC to a
-       nearer leaf of the same clock gate. The round is off (C20).
+       nearer leaf of the same clock gate (4 sinks in run 12).
      - sign-off clock checks
-     - run 11: 3 pins at 77.9 ps at TT. Open
+     - run 12: clock-pin slew at most 49.8 ps at TT, passes
    * - C20
      - ``extract_parasitics`` re-encodes the wires it reads, so a database
        written after it in the same session carries altered wires: the
        detailed router then counted 1.53 million markers in its first pass
        while routing 41 nets (run 11's record).
      - high
-     - The second round extracts in a session of its own that writes only
-       the SPEF. Its route still had 3,045 markers after two passes, 3,030 of
-       them metal spacing on M1 and M2 between clock-tree nets or other
-       signal nets and the supply rails. With the non-default rules taken
-       off, a probe route finished clean. The round stays off until it has
-       a sign-off run.
-     - the router's own check (``drt::check_drc``), the round's route
-     - 235 markers on the repaired database before its route, as on the
-       routed ECO database (236). Open
+     - The ECO and the second round each extract in a session of their own
+       that writes only the SPEF. With the tree's non-default rules kept,
+       the round's route left 3,030 metal spacing markers on M1 and M2
+       beside the supply rails (run 11), so both routes take the rules off.
+     - the router's own check (``drt::check_drc``), the routes of the ECO
+       and the round
+     - run 12: both routes end with 0 markers, the round's 19 nets in
+       17.5 min

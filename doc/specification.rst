@@ -857,14 +857,19 @@ nets on the signal layers (M2 and M3), where they are slower than estimated.
 In run 9 nothing was repaired after routing, so the hold misses that the
 estimates hid remained. Run 10 added a repair of slew, setup and hold on the
 routed database with extracted parasitics, followed by a full detailed route
-(see the record of run 10). A second round on the routed database, which
+(see the record of run 10). From run 12 that repair keeps the flow's
+don't-use list, so the delay cells serve the hold repair only and never
+buffer a long wire. It extracts its parasitics in a session of its own,
+because a database written after an extraction carries altered wires, and
+routes only the nets it changed. A second round on the routed database then
 shrinks delay cells on setup paths, moves far clock sinks to a nearer leaf
-of their clock gate and routes only the changed nets, exists but is off,
-because its route does not yet finish clean (see the record of run 11).
-Run 10's tree (the release's) also moves each leaf buffer to the centre of
-its registers, gives each macro pair a ``BUFx24`` tap and puts a clock
-buffer ahead of early port registers, and its hold repair after the tree
-left 6,687 hold cells, with 1,257 more from the routed ECO.
+of their clock gate, repairs slew, setup and hold again and routes its own
+changed nets (see the record of run 12). Run 10's tree, which runs 11 and 12
+keep, also moves each leaf buffer to the centre of its registers, gives each
+macro pair a ``BUFx24`` tap and puts a clock buffer ahead of early port
+registers. In run 12 the hold repair after the tree left 6,687 hold cells,
+the routed ECO added 1,258 and the second round 4, so the final database
+holds 7,949 hold cells among its 59,194 standard cells.
 
 The clock arrival at the registers, macros and clock gates at SS, TT and FF
 is given in the integration notes, section Insertion delay. The tree of
@@ -990,8 +995,9 @@ macro timing rests on the typical-only model.
    * - Estimated slack
      - 650 to 710
 
-The built design does not fail on this path. The paths that miss in the
-sign-off run are listed in the release notes, section Open items.
+The built design does not fail on this path. In run 12's sign-off run setup
+is met at every corner, with the least slack (+15.7 ps at SS) on a path from
+``ts_tick``.
 
 Copy bus
 --------
