@@ -189,8 +189,8 @@ records below give the cause and the fix of each run that decided something.
        round's; sign-off routing passes)
      - 59,194 standard cells, 10,761 (sign-off cell area)
      - 7,949 (6,687 after the tree, 1,262 in the routed repairs), 13.4%
-     - as run 10 (same tree); sign-off mean 426.1 at SS
-     - as run 10
+     - run 10's tree; 426.1 at SS with the sign-off run's SPEF
+     - 364.9 to 478.2 at SS with the sign-off run's SPEF
      - `Run 12 <run12_closure.rst>`_
 
 Probes that changed no design: `hold ECO routing and estimated hold

@@ -181,12 +181,46 @@ buffers blue, clock gates red, macros grey.
 
    clock picture: clock gates 549 leaf buffers 1927 trunk buffers 724
 
+Hold cells
+==========
+
+The hold cells stay at 13.4% of the standard cells, against an aim of about
+5%. ``flow/scripts/hold_kinds.py`` sorts them on the final database, by the
+pins that each chain of hold cells ends on and, for scan hops, by where the
+launch and capture clocks part (a trace of the netlist and the tree, no
+timing):
+
+::
+
+   hold cells 7949 of 59194 standard cells (13.4%)
+     chain ends on logic: 3138
+     chain ends on SI: 2612
+     chain ends on D: 1087
+     chain ends on SI+logic: 557
+     chain ends on macro: 555
+   scan hops 13885
+     one leaf: 8995 hops, 151 with hold cells, 151 hold cells
+     two leaves of one gate: 3697 hops, 2023 with hold cells, 2053 hold cells
+     two gates: 600 hops, 442 with hold cells, 467 hold cells
+     two ungated leaves: 486 hops, 360 with hold cells, 372 hold cells
+     gated and ungated: 95 hops, 75 with hold cells, 123 hold cells
+     from a port: 12 hops, 8 with hold cells, 14 hold cells
+
+A hop under one leaf almost never needs a hold cell (151 of 8,995), and a
+hop between leaves needs one more often than not. The scan hops carry 3,180
+hold cells. Ordering the chains by leaf after the tree would remove part of
+them, since 1,927 leaf buffers still need a hop each, and removing all of
+them would leave 4,769 hold cells (8.1%) on functional paths. The aim of
+about 5% therefore also needs the functional share cut at its cause, in the
+tree: the copy queue's entries and the copy register on branches that part
+below their gate's leaf, and the gated and ungated registers on one tree
+(run 9's hold classes). None of these was tried.
+
 Not done
 ========
 
-- The hold cells stay at 13.4% of the standard cells against an aim of
-  about 5%. Chain order by clock leaf after the tree, lockup latches, and
-  one tree for the gated and ungated registers were not tried (run 10's
-  record). The port register skew at SS is within 1.6 ps of its limit.
+- Chain order by clock leaf after the tree, lockup latches, and one tree
+  for the gated and ungated registers (see Hold cells). The port register
+  skew at SS is within 1.6 ps of its limit.
 - The views were not made from this database in this run (see the
   release records).
