@@ -21,5 +21,6 @@ around the chip's timestamp unit. The recorder chip carries 16 of them.
   supply, metal stack and hand-off views.
 * `Design review <design_review.html>`_: the faults found in the plan, their
   fixes and the checks that cover them.
-* `Release notes <release.html>`_: release 1.0, its sign-off verdict, the
-  results against the targets, the open items and the views delivered.
+* `Release notes <release.html>`_: releases 1.1 and 1.0, their sign-off
+  verdicts, the results against the targets, the open items and the views
+  delivered.

@@ -1,6 +1,141 @@
-===============================
-Coquina-BSE 1.0 release notes
-===============================
+===========================
+Coquina-BSE release notes
+===========================
+
+1.1
+===
+
+Coquina-BSE 1.1 is the first signed-off release of ``coquina_bse``. Its RTL,
+constraints, floorplan, clock tree and limits are those of 1.0. The change
+is in the repair of the routed database:
+
+- The ECO and the second repair round apply the flow's don't-use list.
+  Without it their slew repair had buffered long wires with the weakest
+  delay cell, which caused every data slew and capacitance miss of 1.0.
+- The ECO extracts its parasitics in a session of its own and routes only
+  the nets that it changed, with every other wire kept (19 min of routing,
+  against 75 min for run 10's full route), so the timing that it repaired
+  stays close to what it judged.
+- The second repair round is on. It shrinks delay cells on setup paths,
+  moves far clock sinks to a nearer leaf of their gate, and repairs slew,
+  setup and hold once more.
+- A router stop on a pin without access point (``DRT-1231``) ends the
+  routing session, and the stage routes again in a new one.
+
+**This release is signed off.** Its release run (run 13) took the clone
+that had built release 1.0 with an empty ``build/``, brought it to commit
+2cd63b2, and ran ``make signoff SIGNOFF_ARGS='--release -j 12'``. The
+stages up to the detailed route kept their content keys, and make rebuilt
+the routed ECO, the second repair round and the final stage. The
+``--release`` run ends in SIGNOFF PASS with 29 checks passed, among them the
+comparison of 17 figures with the record that run 12's ``--record`` run
+(SIGNOFF PASS, 28 passed) wrote on the same flow, and ``make checks`` passes
+6 of 6. Run 13's final DEF and netlist equal run 12's, so every figure below
+is run 12's and holds for the release. The commits after 2cd63b2 up to the
+one tagged ``v1.1`` add records, notes and a report script, and change no
+input of the flow.
+
+The hand-off views are the same set as in 1.0 (see Contents under 1.0),
+built by ``make views`` from run 13's final database. The manifest records commit 2cd63b2, the database and the
+``--release`` run's report. ``make check-views`` passes 19 of its 22
+checks, and its eight self-tests fail as they must.
+
+Results
+-------
+
+.. list-table:: Results of run 12
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - Target
+     - Specification
+     - Run 12
+   * - Sustained update rate
+     - at least 600 M updates/s
+     - 600 M updates/s (``workload``)
+   * - Snapshot complete after its tick
+     - at most 1,024 cycles
+     - 377 cycles (``workload``), 371 cycles at the 9:7 split (``split``)
+   * - Function
+     - every testbench run passes
+     - 12 of 12 runs on the RTL, the synthesized and the final netlist
+   * - Coverage and mutants
+     - 90% of lines and branches, 85% of mutants (70% in control)
+     - 100% and 100%, 29 of 30 and 20 of 20
+   * - Setup, ``func``, SS / TT / FF
+     - WNS 0
+     - +15.7 ps / +187.1 ps / +283.8 ps
+   * - Hold, SS / TT / FF
+     - WNS 0
+     - +20.3 / +16.2 / +6.7 ps
+   * - Clocks
+     - clock-pin slew 60 ps at TT, port registers within 55.6 ps of the mean
+     - clock-pin slew at most 49.8 ps at TT, every port register within
+       the limit (worst 54.0 ps at SS)
+   * - Electrical
+     - Liberty and SDC slew and capacitance limits
+     - slew at most 300.3 ps at SS, capacitance at most 15.3 fF at FF
+   * - Routing, DRC, LVS
+     - clean
+     - 0 markers, DRC and LVS pass
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 1.11% on ``VDD``, 1.14% on ``VSS``
+   * - Strap share of M6 and M7 tracks
+     - at most 25%
+     - 14.3% and 11.7%
+   * - SLVT share
+     - at most 35%
+     - 0.5%
+   * - GDS layers
+     - nothing above M7
+     - top metal M7
+   * - Scan
+     - 12 chains, chain 11 on ``reg_clk`` alone
+     - 11 chains of 1,216 to 1,301 flops and one of 59, shift simulation
+       0 wrong
+   * - Power at 900 MHz, TT, workload
+     - figure
+     - 142.8 mW
+
+The block keeps +15.7 ps of setup at SS and +6.7 ps of hold at FF for
+chip integration, where hold inside a block reads a few ps worse in flat
+timing.
+
+Open items
+----------
+
+- Hold cells are 13.4% of the standard cells (7,949 of 59,194), against an
+  aim of about 5%. Run 12's record sorts them: 3,180 sit on scan hops
+  between clock leaves, and 4,769 on functional paths.
+- The port registers' skew at SS is 54.0 ps, within 1.6 ps of its limit.
+- The Liberty models' clock-to-output on ``snap_*`` is 10.5 / 9.7 / 9.6 ps
+  earlier than flat timing at SS / TT / FF (the view check allows 5 ps),
+  because the model leaves out the wire from the output driver to its pin.
+  These are the three view checks that fail (run 13).
+- One mutant survives in the mutant run: an inverted clock on one
+  order-table row gate, which loads the same values half a cycle early and
+  changes no output in any legal sequence.
+
+Notes for integration
+---------------------
+
+The integration notes give the pins, supply straps, clock insertion delay,
+port budgets, resets, scan chains and views of this release. Three limits
+of the release matter to the top level:
+
+- The abstract LEF cannot describe the L. Its size is the bounding box, and
+  its obstructions leave the notch free, so the top level must let the
+  timestamp unit overlap the block's bounding box in the notch.
+- The IR figures hold every M7 strap at the supply along its whole length.
+  The drop along the straps from where the top level feeds them has not
+  been analysed.
+- The Liberty models carry no crosstalk, model ``func`` only, give an early
+  clock-to-output on ``snap_*`` (see Open items), and rest on the
+  typical-only SRAM models, so every arc through a macro is an estimate.
+
+1.0
+===
 
 Coquina-BSE 1.0 is the first release of the book snapshot capture engine of
 the recorder chip, hardened flat as ``coquina_bse`` in ASAP7 at 900 MHz on
@@ -20,7 +155,7 @@ database equals run 10's (the same DEF and netlist), so run 10's records
 describe it. Every figure below is run 11's.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +196,7 @@ Contents
        view, fail as they must (run 11)
 
 Results
-=======
+-------
 
 .. list-table:: Results of run 11
    :header-rows: 1
@@ -119,9 +254,9 @@ Results
      - 142.8 mW
 
 Open items
-==========
+----------
 
-Each item below stands in ``signoff/pending`` with its figure and cause.
+Each item below stood in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -164,24 +299,3 @@ every other wire kept left 3,045 markers after two passes, so the release
 keeps the routed ECO's result. A later probe with the non-default rules
 taken off routed them clean, but has no sign-off run yet (run 11's
 record).
-
-Notes for integration
-=====================
-
-The integration notes give the pins, supply straps, clock insertion delay,
-port budgets, resets, scan chains and views of this release. Three limits
-of the release matter to the top level:
-
-- The abstract LEF cannot describe the L. Its size is the bounding box, and
-  its obstructions leave the notch free, so the top level must let the
-  timestamp unit overlap the block's bounding box in the notch.
-- The IR figures hold every M7 strap at the supply along its whole length.
-  The drop along the straps from where the top level feeds them has not
-  been analysed.
-- The Liberty models carry no crosstalk, model ``func`` only, give an early
-  clock-to-output on ``snap_*`` (see Open items), and rest on the
-  typical-only SRAM models, so every arc through a macro is an estimate.
-
-One mutant survives in the mutant run: an inverted clock on one order-table
-row gate, which loads the same values half a cycle early and changes no
-output in any legal sequence.

@@ -193,6 +193,20 @@ records below give the cause and the fix of each run that decided something.
      - 364.9 to 478.2 at SS with the sign-off run's SPEF
      - `Run 12 <run12_closure.rst>`_
 
+   * - 13
+     - as run 12, in the clone of run 11 brought to 2cd63b2 (release 1.1)
+     - GDS, views and a ``--release`` sign-off run, SIGNOFF PASS
+     - +15.7 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0, as run 12
+     - as run 12 (same DEF and netlist)
+     - 7,949, 13.4%
+     - as run 12
+     - as run 12
+     - `Run 13 <run13_release.rst>`_
+
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9
 <hold_classes.rst>`_, and the tree variants and the routed ECO on run 9's

@@ -21,13 +21,17 @@ grey), no routing.
 
 ## Status
 
-**Signed off at run 12.** `make signoff SIGNOFF_ARGS='--record -j 12'` on
-the flow of commit 76aa21b ends in SIGNOFF PASS with 28 checks passed and
-none failed (signoff 1.6d), and `make checks` passes 6 of 6 on its final
-database. Run 12 reused run 10's stages up to the detailed route, whose
-content keys did not change, and rebuilt the routed ECO, the second repair
-round and the final stage (run 12's record). Release 1.0 (run 11, tag
-`v1.0`) came before these fixes and is not signed off.
+**Release 1.1, signed off.** `make signoff SIGNOFF_ARGS='--record -j 12'`
+on the flow of commit 76aa21b (run 12) ends in SIGNOFF PASS with 28 checks
+passed and none failed (signoff 1.6d), and `make checks` passes 6 of 6 on
+its final database. The release run (run 13) rebuilt the routed stages of
+commit 2cd63b2 in the clone that had built release 1.0 with an empty
+`build/`, and its `--release` run ends in SIGNOFF PASS with 29 checks
+passed, its comparison with run 12's record among them. Runs 12 and 13
+reused the stages up to the detailed route, whose content keys did not
+change since run 10 and run 11, and have the same final DEF and netlist
+(the records of runs 12 and 13). Release 1.0 (run 11, tag `v1.0`) came
+before these fixes and is not signed off.
 
 | Target | Specification | Measured (run 12) | Source |
 |---|---|---|---|
@@ -60,8 +64,9 @@ The figures come from run 12: the flow and configuration of commit 76aa21b
 its final database. The block keeps +15.7 ps of setup at SS and +6.7 ps of
 hold at FF for chip integration. The command reports the die as its
 bounding box (`die_area_um2` 71,442), not the L. Each run's record under
-`runs/` gives its inputs and excerpts, and `signoff/pending` lists what is
-still open.
+`runs/` gives its inputs and excerpts, `signoff/pending` lists what is
+still open, and the release notes (`doc/release.rst`) list the views of
+release 1.1.
 
 ## RTL freeze
 
@@ -93,8 +98,8 @@ review or a failing test, recorded under `runs/`.
   the flow's don't-use list, as stages of the default flow.
 - Sign-off: run 12's whole `signoff run` ends in SIGNOFF PASS, with setup,
   hold, clocks and electrical closed, and the project's own checks
-  (`make checks`) pass 6 of 6 on its final database. The flow to GDS from a
-  clean checkout was run for release 1.0 (run 11).
+  (`make checks`) pass 6 of 6 on its final database. Release 1.1 (run 13)
+  passes `signoff run --release`.
 - Hand-off views (`make views`) with a manifest, and their own checks
   (`make check-views`), each seen to fail on a corrupted copy.
 
@@ -104,11 +109,11 @@ review or a failing test, recorded under `runs/`.
   Chain order by clock leaf after the tree, lockup latches between branches
   and one tree for the gated and ungated registers were not tried.
 - The port registers' skew at SS is 54.0 ps, within 1.6 ps of its limit.
-- Views: the views delivered with release 1.0 are run 11's. Their Liberty
-  model's clock-to-output on `snap_*` is 9.6 to 10.5 ps earlier than flat
-  timing (limit 5 ps), since the model leaves out the wire from the output
-  driver to its pin (`signoff/pending`). The abstract LEF cannot describe
-  the L (the technology has no overlap layer).
+- Views (run 13's, release 1.1): `make check-views` passes 19 of 22. The
+  Liberty model's clock-to-output on `snap_*` is 9.6 to 10.5 ps earlier
+  than flat timing (limit 5 ps), since the model leaves out the wire from
+  the output driver to its pin (`signoff/pending`). The abstract LEF cannot
+  describe the L (the technology has no overlap layer).
 - Mutant survivor: an inverted clock on one order-table row gate, which
   loads the same values half a cycle early and changes no output in any
   legal sequence.
