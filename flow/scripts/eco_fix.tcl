@@ -9,6 +9,8 @@
 #      buffer of the same clock gate that is at most half as far, when its clock arrives
 #      within ECO_FIX_CLOCK_SHIFT of the sink's clock now, or a register's own slacks take
 #      the difference with the margins kept;
+#      A register sink that no leaf can take gets a copy of its leaf buffer, placed at its
+#      centre and driven from the leaf's input net;
 #   3. data slew and capacitance, then setup, then hold, each repaired with the extracted
 #      parasitics, with at most ECO_FIX_MAX_CELLS new cells in all.
 # Writes 5_5_eco_fix_placed.odb, in which the nets that changed have lost their wires.
@@ -233,6 +235,7 @@ foreach inst [$block getInsts] {
 }
 set moved 0
 set moves {}
+set strays [dict create]
 dict for {root members} $leaves {
   foreach leaf $members {
     set net [[$leaf findITerm Y] getNet]
@@ -270,6 +273,9 @@ dict for {root members} $leaves {
         }
       }
       if { $best == "" } {
+        if { ![regexp {^ICG} [[$sink getMaster] getName]] } {
+          dict lappend strays $leaf $iterm
+        }
         set text "no other leaf nearer than [format %.1f [expr { double($own) / 2 / $dbu }]] um"
         if { $nearest != "" } {
           set text [format "nearest %s at %.1f um with its clock %.1f ps from this sink's" [$nearest getName] \
@@ -294,6 +300,45 @@ foreach move $moves {
   incr moved
 }
 fix_log $report "clock sinks moved to a nearer leaf: $moved"
+
+# 2b. register clock sinks that no nearer leaf can take get a leaf of their own: a copy of
+# their leaf buffer, placed at their centre and driven from the leaf's own input net, so
+# that they stay at the leaf's level of the tree (one buffer of the same size, a shorter
+# wire after it). Clock gates keep their place in the tree (the copy path's gates hang one
+# level up on purpose, run 14's record), and the sign-off limit on clock-pin slew is held
+# at the registers' clock pins.
+set new_leaves 0
+dict for {leaf iterms} $strays {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  set count [llength $iterms]
+  set x [expr { $x / $count }]
+  set y [expr { $y / $count }]
+  set master [$leaf getMaster]
+  set name "clkbuf_eco_leaf_${new_leaves}"
+  set inst [odb::dbInst_create $block $master $name]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  $inst setLocation [expr { $x - $width / 2 }] [expr { $y - $height / 2 }]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_eco_leaf_${new_leaves}"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$leaf findITerm A] getNet]
+  [$inst findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  fix_log $report [format "new leaf %s (%s) beside %s at (%.1f, %.1f) um for %d sinks" $name \
+    [$master getName] [$leaf getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $count]
+  incr new_leaves
+}
+fix_log $report "new leaves for far register clock sinks: $new_leaves"
 
 fix_summary $report "after the delay cells and clock sinks (moved sinks not yet estimated)"
 
@@ -341,7 +386,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-fix_log $report "cells added $added, resized $resized, delay cells made smaller $shrunk, clock sinks moved $moved"
+fix_log $report "cells added $added, resized $resized, delay cells made smaller $shrunk, clock sinks moved $moved, new leaves $new_leaves"
 
 # every net whose pins changed loses its wires and is routed again
 set after [net_signatures $block]
