@@ -236,6 +236,21 @@ records below give the cause and the fix of each run that decided something.
      - 389.0 to 526.7 at the tree stage (placement estimate)
      - 142.75 (sign-off run; 7.52 the clock network)
      - `Run 14 <run14_tree_and_chains.rst>`_
+   * - 15
+     - as run 14 up to its routed ECO; the second round gives far register clock
+       pins a leaf of their own
+     - GDS, views, ``signoff run --only clocks,slack`` (both pass)
+     - +15.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 (run 14's routes; the second round's route of 33 nets)
+     - 57,668 standard cells
+     - 5,771, 10.0%
+     - run 14's tree; 454.7 on the final database (sign-off parasitics)
+     - 375.9 to 521.4 on the final database (sign-off parasitics)
+     - not run (the whole sign-off run of this flow is run 16's)
+     - `Run 15 <run15_clock_sinks.rst>`_
 
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9

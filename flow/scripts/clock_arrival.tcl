@@ -48,6 +48,9 @@ foreach pin [get_pins -hierarchical */CLK] {
   set clock [get_property $clocks full_name]
   if { [string match ICG* $master] } {
     dict lappend groups "$clock clock gates" [arrival $pin]
+  } elseif { [string match DLL* $master] } {
+    # the scan chains' lockup latches, level-sensitive and apart from the register mean
+    dict lappend groups "$clock lockup latches" [arrival $pin]
   } elseif { [get_property $pin is_register_clock] } {
     dict lappend groups "$clock registers" [arrival $pin]
   }
