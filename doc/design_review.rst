@@ -429,7 +429,9 @@ P5.
      - the sign-off run's rebuilt check
      - two builds of run 13's views gave byte-identical files; the rebuilt
        check passes 6 of 6 on them and failed on a committed Liberty file
-       with one value changed by 10 ps
+       with one value changed by 10 ps. Run 16's views, built in a fresh
+       clone, equal the committed ones byte for byte, and both its sign-off
+       runs pass the rebuilt check 6 of 6
    * - P2
      - The stock tree builder splits a net that drives gates and registers
        into two trees at its root and balances gated against ungated
@@ -444,7 +446,9 @@ P5.
      - one tree: gated mean 406.2 ps against ungated 408.1 ps, but macro
        leads of 0.5 to 70.5 ps and a stopped session; not taken. Run 14:
        gated 462.8 ps against ungated 480.1 ps at WC (298.2 against
-       319.4 at BC), placement estimates, tree stage
+       319.4 at BC), placement estimates, tree stage; extracted on run 15's
+       final database, gated 454.3 against ungated 458.3 ps at WC and 299.5
+       against 309.5 at BC
    * - P3
      - Balancing the macro taps against their registers would remove the
        60 ps lead that the macros' hold needs (about 63 ps of data delay at
@@ -468,9 +472,11 @@ P5.
        record and release runs on that build in the next) when it will not
        fit.
      - the release run's record of stage times
-     - open: release 1.2's run on a fresh clone has not been made. Run 14's
-       stage times (global route 14.5 min, detailed route 87 min, the
-       ECO's route in three sessions) are in its record
+     - run 16, the release run, fitted in one session on this 15-core
+       machine: flow to GDS from an empty build 3 h 18 min (detailed route
+       81 min, the ECO 46 min with its route in three sessions), views
+       15.5 min, record run 47 min, ``make checks`` 2.7 min, release run
+       38 min; no split was needed. Stage times in run 16's record
    * - P5
      - After a re-stitch, the scan netlist view, the chain file and the
        integration notes' chain table would still describe the first

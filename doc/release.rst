@@ -2,6 +2,184 @@
 Coquina-BSE release notes
 ===========================
 
+1.2
+===
+
+Coquina-BSE 1.2 keeps the RTL (e132dbb), constraints, floorplan, placement,
+limits and testbench of 1.1, and changes what comes after the placement:
+
+- **Scan chains stitched again after the clock tree.** The chains were
+  stitched by location before the tree existed, and 3,180 of release 1.1's
+  hold cells sat on scan hops between clock leaves. The tree stage now
+  orders each chain by leaf and by gate (``flow/scripts/scan_restitch.tcl``)
+  and puts a ``DLLx1`` lockup latch on each hop whose clocks part at a
+  shared net or above: 646 latches, 12 chains, the 11 ``clk`` chains of
+  1,256 or 1,257 flops and chain 11 with the 59 ``reg_clk`` flops. The
+  chain file, the scan netlist view and the integration notes' chain table
+  are written from the database after the re-stitch.
+- **The copy path's later stages one level up the tree.** The gates of the
+  copy queue's first entries and of the snapshot slices hang one level
+  higher, so that their registers' clock comes earlier than that of the
+  stage before them (run 14).
+- **Far register clock pins get a leaf of their own.** The second repair
+  round gives a register clock pin over its slew target, that no nearer
+  leaf can take, a copy of its leaf buffer at its centre (run 15).
+- **Liberty models at the cause.** Each clock-to-output arc is the flat
+  arrival at the output pin, with the wire from the driver to the pin, so
+  no arc of the model is earlier than flat timing (release 1.1: 10.45 /
+  9.71 / 9.56 ps early at SS / TT / FF on ``snap_*``).
+- **Views committed and compared.** The abstract LEF, the Liberty models at
+  SS, TT and FF and the ``func`` and ``shift`` SDC carry no date or path,
+  are committed in ``views/``, and the sign-off run's rebuilt check compares
+  them with the ones it builds; ``make signoff`` builds the views first.
+
+**This release is signed off.** Its release run (run 16) took a fresh
+clone with an empty ``build/`` under /var/cache, built every stage in one
+session (3 h 18 min to GDS on this 15-core machine), and ran
+``make signoff SIGNOFF_ARGS='--record -j 12'``, which builds the views
+before the sign-off run: SIGNOFF PASS with 29 checks passed, among them the
+lock, which the clone could reach, and the rebuilt check, which found the
+committed views equal to the built ones. ``make checks`` then passed 6 of
+6. With the record committed, ``signoff run --release -j 12`` on the same
+build ended in SIGNOFF PASS with 30 checks passed, its record comparison 17 of 17 among them, and ``make check-views`` passed 23 of 23 (its nine self-tests fail on corrupted views, as they must). The
+clone was made at commit 076058f and brought to a3f36fa after its ECO stage;
+the commits between change the second repair round, the committed views and
+records, so make kept the earlier stages by their content keys. The final
+DEF, netlists and SPEF equal those of run 15, the same flow in the main
+build. The commits after a3f36fa up to the one tagged ``v1.2`` add the
+record, records and notes and change no input of the flow.
+
+The hand-off views are the set of 1.0 (see Contents under 1.0), built by
+``make views`` from run 16's final database; the LEF, Liberty and SDC views
+are the ones committed in ``views/``.
+
+Results
+-------
+
+.. list-table:: Release 1.1 (run 12) against release 1.2 (run 16)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Specification
+     - 1.1
+     - 1.2
+   * - Setup, ``func``, SS / TT / FF
+     - WNS 0
+     - +15.7 / +187.1 / +283.8 ps
+     - +15.2 / +204.7 / +292.4 ps
+   * - Hold, ``func``, SS / TT / FF
+     - WNS 0
+     - +20.3 / +16.2 / +6.7 ps
+     - +31.2 / +23.1 / +10.1 ps
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 49.8 ps
+     - 47.7 ps
+   * - Port registers from the mean, worst corner (SS)
+     - at most 55.6 ps; aim 50 ps
+     - 54.0 ps
+     - 51.1 ps (open: aim 50 ps)
+   * - Hold cells
+     - aim about 5% of the standard cells
+     - 7,949 of 59,194 (13.4%), 3,180 on scan hops
+     - 5,771 of 57,668 (10.0%), 598 on scan hops
+   * - Scan
+     - 12 chains, chain 11 on ``reg_clk`` alone
+     - 11 chains of 1,216 to 1,301 flops and one of 59, no lockup latch
+     - 11 chains of 1,256 or 1,257 flops and one of 59, 646 lockup latches; shift simulation of the final netlist 0 wrong
+   * - Liberty clock-to-output against flat timing
+     - no arc earlier
+     - 10.45 / 9.71 / 9.56 ps early at SS / TT / FF
+     - equal to flat timing at every corner (``make check-views`` 23 of 23)
+   * - Function, coverage, mutants
+     - every run passes; 90%; 85% and 70%
+     - 12 of 12 runs; 100% and 100%; 29 of 30 and 20 of 20
+     - 16 of 16 bench items (12 runs), gate level 24 of 24; 100% and 100%; 29 of 30 and 20 of 20
+   * - Electrical
+     - Liberty and SDC limits
+     - slew at most 300.3 ps at SS, capacitance at most 15.3 fF
+     - slew at most 315.8 ps at SS (limit 320), capacitance at most 13.45 fF
+   * - Routing, DRC, LVS
+     - clean
+     - 0 markers, DRC and LVS pass
+     - 0 markers, DRC and LVS pass
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 1.11% / 1.14%
+     - 1.11% / 1.14%
+   * - Power at 900 MHz, TT, workload
+     - figure
+     - 142.8 mW (clock network 7.50 mW)
+     - 142.8 mW (clock network 7.54 mW)
+
+Power
+-----
+
+The sign-off run's power check ran the bench's workload on the final
+netlist with the TT extraction. ``flow/scripts/power_groups.py`` splits its
+table of instances by group, as the power baseline of release 1.1 did
+(``runs/power_baseline.rst``); the macros' stated 64 mW come on top of the
+table.
+
+.. list-table:: Power at TT under the workload (mW), release 1.1 (run 12) against 1.2 (run 16)
+   :header-rows: 1
+
+   * - Group
+     - 1.1
+     - 1.2
+   * - clock network (tree, gates, clock pins)
+     - 7.499 (3,875 cells)
+     - 7.542 (3,873 cells)
+   * - registers (with the 646 lockup latches in 1.2)
+     - 4.240 (13,885 cells)
+     - 4.289 (14,531 cells)
+   * - combinational logic
+     - 4.922
+     - 4.844
+   * - hold cells
+     - 0.436 (7,949 cells, 810.3 um2, 2.08 uW leakage)
+     - 0.417 (5,771 cells, 588.6 um2, 1.54 uW leakage)
+   * - macros (Liberty, and the stated 64 mW)
+     - 125.689
+     - 125.678
+   * - total
+     - 142.786
+     - 142.770
+
+The hold cells fell by 2,178 and 221.7 um2, but they draw little at this
+workload, so the total is unchanged to 0.02 mW. The clock network did not
+shrink: run 14 keeps release 1.1's tree, and the lockup latches and the
+copy path's moved gates add to it.
+
+Open items
+----------
+
+- Hold cells are 10.0% of the standard cells (5,771 of 57,668), against an
+  aim of about 5%. 5,173 of them serve functional paths (3,301 in front of
+  logic, 1,171 at ``D`` pins, 707 at macro pins) and 598 scan hops (449
+  between two leaves of one gate). The records of runs 14 and 15 give what
+  limits them and the three attempts: one tree for gated and ungated
+  registers (not taken: the macro taps could not reach their lead), the
+  chains by the tree and the copy path one level up (taken), and a tree
+  with shorter wire between its buffers (tree stage only, more hold
+  buffers on the placement estimate).
+- The port registers' worst is 51.1 ps from the mean at SS, against an aim
+  of 50 ps (limit 55.6 ps): the 23 latest, all in the drain, sit under a
+  trunk net whose repeater drives ten leaf buffers over long wires (run
+  15's record).
+- Inside the tree, 89 buffer inputs see more than 100 ps at TT (the worst
+  266 ps, under the Liberty limit of 320 ps), and the two first-entry gates
+  of the copy queue 92.8 and 102.5 ps at their clock pins. No register
+  clock pin is over 47.7 ps.
+- Leakage was not recovered: the standard cells leak 0.116 mW at TT in
+  release 1.1, 0.07% of the block's power (power baseline).
+- One mutant survives in the mutant run: an inverted clock on one
+  order-table row gate, which loads the same values half a cycle early and
+  changes no output in any legal sequence.
+- The abstract LEF cannot describe the L (the technology has no overlap
+  layer).
+
 1.1
 ===
 

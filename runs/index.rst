@@ -251,6 +251,20 @@ records below give the cause and the fix of each run that decided something.
      - 375.9 to 521.4 on the final database (sign-off parasitics)
      - not run (the whole sign-off run of this flow is run 16's)
      - `Run 15 <run15_clock_sinks.rst>`_
+   * - 16
+     - as run 15 (release 1.2, built from an empty build of a fresh clone)
+     - GDS, views, ``--record`` and ``--release`` sign-off runs, SIGNOFF PASS both
+     - +15.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 (eighth pass of the detailed route; the ECO route in three sessions, the second round's route)
+     - 57,668 standard cells, 10,681 um2
+     - 5,771, 10.0%
+     - as run 15 (the same final database)
+     - as run 15
+     - 142.77 (sign-off run; 7.54 the clock network)
+     - `Run 16 <run16_release.rst>`_
 
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9

@@ -156,15 +156,25 @@ Port registers
 The port registers' worst is 51.1 ps from the mean at SS (aim 50, limit
 55.6). The latest 23 port registers are all in ``u_drain`` and lie within
 3 ps of each other; the latest 16, ``epoch_low_q``, share
-``clkbuf_leaf_69_clk_regs`` (an OpenSTA session at SS with sign-off's SS
-parasitics of run 14). Its clock comes from ``clk`` through four
+``clkbuf_leaf_69_clk_regs`` (OpenSTA sessions at SS with the flow's
+constraints and sign-off's SS parasitics of run 14, on run 14's final
+database and, for the leaves' arrivals below, on run 15's, of which the
+33 nets that run 15 routed again keep run 14's parasitics). Its clock comes from ``clk`` through four
 delay buffers, six trunk buffers and a repeater that the tree builder put on
 a long trunk net (``wire11527``, ``BUFx16f``), which drives ten leaf buffers;
 that repeater and the leaf after it take 69.7 and 90.0 ps at SS, the leaf
 with a slow edge at its input. Every other leaf of the ungated tree within
 60 um arrives within 10 ps of it, and the leaves nearby that drive clock
 gates arrive 117 to 242 ps earlier, so no move of these registers in the routed database brings
-them 5 ps earlier without a long wire or a large shift. What limits the
+them 5 ps earlier without a long wire or a large shift. Nor does the
+repeater's size: in an OpenSTA session on run 15's final database (SS, the
+flow's constraints, sign-off's SS parasitics kept), ``replace_cell`` on
+``wire11527`` moved ``epoch_low_q[1]`` against the register mean by -0.6 ps
+for ``BUFx12f_ASAP7_75t_SL``, and by +4.3 to +34.9 ps for every other size
+and flavour tried (``BUFx24`` SL and L, ``BUFx16f`` L, ``BUFx12`` and
+``BUFx10`` SL and L, ``BUFx8``, ``BUFx6f``, ``BUFx5`` and ``BUFx4f`` SL),
+since a larger one loads the trunk above it and a smaller one drives the
+long wire more slowly. What limits the
 figure is the trunk above those leaves, which only a tree with shorter wire
 between its buffers can change.
 

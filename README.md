@@ -21,40 +21,32 @@ grey), no routing.
 
 ## Status
 
-**Release 1.2 in progress; release 1.1 is the signed-off release.** Run 14
-(the release 1.2 candidate, record `runs/run14_tree_and_chains.rst`) stitches
-the scan chains again after the clock tree with lockup latches, clocks the
-copy path's later stages ahead of the earlier ones, and brings the views up
-to date: the Liberty model's clock-to-output now includes the wire to the
-output pin, and the small views are committed in `views/` and compared by
-the sign-off run. Run 14's final database carries 5,771 hold cells, 10.0% of 57,665
-standard cells (release 1.1: 7,949, 13.4%), 598 of them on scan hops
-(release 1.1: 3,180); the flow ends with +15.2 ps of setup (WC) and
-+10.6 ps of hold (BC). Its whole sign-off run (`signoff run --record -j 12`
-after `make views` and `make views-commit`, signoff 1.6d) ends in
-**SIGNOFF FAIL**: 28 checks pass and `clocks` fails on clock-pin slew,
-74.2 ps at TT on 2 of 14,531 clock pins, the worst at
-`u_regs.g_counter[2].count_q[0]` (limit 60). Setup SS/TT/FF +15.2/+206.1/+292.3 ps, hold +34.6/+23.1/+9.9 ps,
-port registers within 50.8 ps of the mean (limit 55.6, aim 50), power
-142.75 mW at TT (clock network 7.52 mW), IR 1.14%, rebuilt views 6 of 6;
-`make checks` 6 of 6 and `make check-views` 23 of 23 on its database. Run
-14 is therefore not signed off, its record figures were not committed, and
-the table below is still release 1.1's (run 12). The floorplan picture is
-run 14's final database.
+**Release 1.2: signed off.** The release run (run 16, record
+`runs/run16_release.rst`) took a fresh clone with an empty `build/` under
+/var/cache and built every stage, the views and both sign-off runs there:
+`make signoff SIGNOFF_ARGS='--record -j 12'` ends in SIGNOFF PASS with 29 checks passed (signoff 1.6d;
+its record is `runs/signoff.csv`), and `signoff run --release -j 12` on the
+same build ends in SIGNOFF PASS with 30 checks passed, its record comparison 17 of 17 among them. `make checks` passes 6 of 6 and
+`make check-views` 23 of 23 (its nine self-tests fail on corrupted views, as they must) on its final database. The clone was made at
+commit 076058f and brought to commit a3f36fa after its ECO stage; the
+commits between change the second repair round, the committed views and
+records, so make kept the stages up to the ECO by their content keys, and
+those stages' reports equal run 14's. The final DEF, netlists and SPEF
+equal run 15's.
 
-**Release 1.1, signed off.** `make signoff SIGNOFF_ARGS='--record -j 12'`
-on the flow of commit 76aa21b (run 12) ends in SIGNOFF PASS with 28 checks
-passed and none failed (signoff 1.6d), and `make checks` passes 6 of 6 on
-its final database. The release run (run 13) rebuilt the routed stages of
-commit 2cd63b2 in the clone that had built release 1.0 with an empty
-`build/`, and its `--release` run ends in SIGNOFF PASS with 29 checks
-passed, its comparison with run 12's record among them. Runs 12 and 13
-reused the stages up to the detailed route, whose content keys did not
-change since run 10 and run 11, and have the same final DEF and netlist
-(the records of runs 12 and 13). Release 1.0 (run 11, tag `v1.0`) came
-before these fixes and is not signed off.
+Release 1.2 stitches the scan chains again after the clock tree, with a
+lockup latch where two branches part high, clocks the copy path's later
+stages ahead of the earlier ones, gives far register clock pins a leaf of
+their own, and fixes the Liberty model's clock-to-output at its cause; the
+small views are committed in `views/` and compared by the sign-off run.
+Against release 1.1: hold cells 5,771 of 57,668 standard cells (10.0%)
+against 7,949 of 59,194 (13.4%), port registers 51.1 ps from the mean
+against 54.0 ps, power 142.77 mW against 142.79 mW at TT (clock network
+7.54 against 7.50 mW). The aims of about 5% hold cells and 50 ps of port
+skew are not reached (see Open). Release 1.1 (tag `v1.1`, runs 12 and 13)
+was signed off the same way.
 
-| Target | Specification | Measured (run 12) | Source |
+| Target | Specification | Measured (run 16) | Source |
 |---|---|---|---|
 | Sustained update rate | at least 600 M updates/s | 600 M updates/s (offered load met, no backlog) | bench `test=workload` |
 | Snapshot complete after its tick | at most 1,024 cycles | 377 cycles | bench `test=workload` |
@@ -63,31 +55,32 @@ before these fixes and is not signed off.
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off run, also in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | sign-off run |
 | Equivalence, RTL match, crossings | proved | equiv 6/6, rtl 6/6, crossings 7/7 pass | sign-off run |
-| Cells | about 47,000 | 48,417 synthesized; 59,194 standard cells in the final database, 7,949 of them hold cells | sign-off run |
+| Cells | about 47,000 | 48,417 synthesized; 57,668 standard cells in the final database, 5,771 of them hold cells (10.0%) | sign-off run, `hold_kinds.py` |
 | Outline | at most 71,442 um2 (bounding box) | 71,442 um2; the L has 50,022 um2, its core 47,577 um2 | sign-off run (goal passes), floorplan check |
 | Starting utilization | 52% | 51.8% of the L-shaped core | floorplan check |
-| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` SS +15.7 ps, TT +187.1 ps, FF +283.8 ps; `shift` +4.6 ns or more | sign-off run |
-| Hold, SS/TT/FF | 0 | +20.3 / +16.2 / +6.7 ps | sign-off run |
-| Detailed routing | no marker | 0 markers (ECO and second round routes); sign-off routing passes | flow, sign-off run |
+| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` SS +15.2 ps, TT +204.7 ps, FF +292.4 ps; `shift` +4.6 ns or more | sign-off run |
+| Hold, SS/TT/FF | 0 | +31.2 / +23.1 / +10.1 ps | sign-off run |
+| Detailed routing | no marker | 0 markers (route, ECO and second round); sign-off routing passes | flow, sign-off run |
 | DRC (kit deck), LVS | clean | pass, LVS 7/7 | sign-off run |
-| Clocks | built tree, sharp edges, port registers near the mean | clock-pin slew at most 49.8 ps at TT (limit 60); port registers within the limit at every corner (54.0 ps at SS, limit 55.6) | sign-off run |
-| Electrical | Liberty and SDC limits, port buffers | data slew at most 300.3 ps at SS (limit 320), capacitance at most 15.3 fF (limit 23.04); every port buffered | sign-off run |
-| Power at 900 MHz (workload) | figure | 142.8 mW (TT, macros at their stated power) | sign-off run |
+| Clocks | built tree, sharp edges, port registers near the mean | clock-pin slew at most 47.7 ps at TT (limit 60); port registers within the limit at every corner (51.1 ps at SS, limit 55.6, aim 50) | sign-off run |
+| Electrical | Liberty and SDC limits, port buffers | data slew at most 315.8 ps at SS (limit 320), capacitance at most 13.45 fF (limit 23.04); every port buffered | sign-off run |
+| Power at 900 MHz (workload) | figure | 142.8 mW (TT, macros at their stated power; clock network 7.54 mW) | sign-off run |
 | Static IR drop | at most 2.5% | 1.11% VDD, 1.14% VSS, fed over the M7 pins | sign-off run |
-| SLVT share | at most 35% | 0.5% (303 of 59,194 cells) | `make checks` |
+| SLVT share | at most 35% | 0.5% (317 of 57,668 cells) | `make checks` |
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 11.7% of the track length | `make checks` |
 | GDS layers | nothing above M7 | top metal M7 | `make checks` |
-| Scan | 12 chains, chain 11 on `reg_clk` alone | shift simulation of the final netlist passes (1,317 bits a chain, 0 wrong) | `make checks` |
+| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 chains of 1,256 or 1,257 flops and one of 59, 646 lockup latches; shift simulation of the final netlist passes (1,273 bits a chain, 0 wrong) | `make checks` |
+| Hand-off views | Liberty no earlier than flat timing; views rebuilt and compared | each Liberty arc equal to flat timing at SS, TT and FF; `make check-views` 23 of 23; the committed LEF, Liberty and SDC equal the built ones (rebuilt 6 of 6) | `make check-views`, sign-off `rebuilt` |
 
-The figures come from run 12: the flow and configuration of commit 76aa21b
-(frozen RTL of e132dbb), the whole sign-off run on its GDS (signoff 1.6d,
-`--record`; its main figures are in `runs/signoff.csv`) and `make checks` on
-its final database. The block keeps +15.7 ps of setup at SS and +6.7 ps of
-hold at FF for chip integration. The command reports the die as its
-bounding box (`die_area_um2` 71,442), not the L. Each run's record under
-`runs/` gives its inputs and excerpts, `signoff/pending` lists what is
-still open, and the release notes (`doc/release.rst`) list the views of
-release 1.1.
+The figures come from run 16: the flow and configuration of commit a3f36fa
+(frozen RTL of e132dbb), the whole sign-off runs on its GDS (signoff 1.6d;
+the main figures are in `runs/signoff.csv`) and `make checks` and
+`make check-views` on its final database. The block keeps +15.2 ps of setup
+at SS and +10.1 ps of hold at FF for chip integration. The command reports
+the die as its bounding box (`die_area_um2` 71,442), not the L. Each run's
+record under `runs/` gives its inputs and excerpts, `signoff/pending` lists
+what is still open, and the release notes (`doc/release.rst`) give the
+changes of each release and its views.
 
 ## RTL freeze
 
@@ -117,14 +110,16 @@ review or a failing test, recorded under `runs/`.
   after it (delay cells on setup paths made smaller, far clock sinks moved
   to a nearer leaf of their gate, slew, setup and hold repair), both with
   the flow's don't-use list, as stages of the default flow.
-- Sign-off: run 12's whole `signoff run` ends in SIGNOFF PASS, with setup,
-  hold, clocks and electrical closed, and the project's own checks
-  (`make checks`) pass 6 of 6 on its final database. Release 1.1 (run 13)
-  passes `signoff run --release`.
+- Sign-off: release 1.2's record run and release run (run 16) end in SIGNOFF PASS (29 and 30 checks passed),
+  and the project's own checks (`make checks`) pass 6 of 6 on its final
+  database. Release 1.1 (runs 12 and 13) passed the same way.
+- The second repair round gives a register clock pin over its slew target
+  that no nearer leaf can take a copy of its leaf buffer at its centre
+  (run 15: clock-pin slew from 74.2 to 47.7 ps at TT).
 - Hand-off views (`make views`) with a manifest, and their own checks
   (`make check-views`), each seen to fail on a corrupted copy. The Liberty
   model's clock-to-output includes the wire from the output driver to its
-  pin (`make check-views` 23 of 23 on run 13's database, each output arc
+  pin (`make check-views` 23 of 23 on run 16's database, each output arc
   equal to flat timing). The LEF, Liberty and SDC views carry no date or
   path, are committed in `views/` and are compared by the sign-off run's
   rebuilt check, and `make signoff` builds them first.
@@ -132,27 +127,31 @@ review or a failing test, recorded under `runs/`.
   with a lockup latch on each hop between branches that part at a shared
   net or above (646 latches); the chain table in the integration notes is
   generated from the database and its chain file.
-- Power and clock cells of release 1.1 by group (`runs/power_baseline.rst`).
+- Power and clock cells of release 1.1 by group (`runs/power_baseline.rst`),
+  and of release 1.2 in run 16's record.
 
 ## Open
 
-- Hold cells: release 1.1 has 13.4% of its standard cells, run 14 10.0% after its
-  routed ECO, against an aim of about 5%. Of run 14's 5,770, 5,172 serve
-  functional paths: 3,300 in front of logic, 1,171 at `D` pins and 707 at
-  macro pins. What limits them, by kind, is in run 14's record.
-- One tree for gated and ungated registers was built and judged at the tree
-  stage but not taken: the macro taps could not reach their 60 ps lead on
-  the shallower tree (run 14's record, section Tree trials).
-- Port registers: run 14's worst is 50.8 ps from the mean (release 1.1:
-  54.0 ps; limit 55.6 ps, aim 50 ps).
-- Clock slew: run 14's sign-off run fails on 2 clock pins, the worst
-  74.2 ps at TT at `u_regs.g_counter[2].count_q[0]` (limit 60); the second
-  round's clock-sink move (55 ps at WC, placement estimate) did not catch
-  them.
-- Release 1.2 is not released: the run on a fresh clone with an empty
-  `build/` (`make signoff SIGNOFF_ARGS='--record -j 12'`, then
-  `signoff run --release` on the same build), the release notes and the tag
-  are still to come.
+- Hold cells: 10.0% of the standard cells (5,771 of 57,668; release 1.1
+  13.4%), against an aim of about 5%. 5,173 serve functional paths (3,301
+  in front of logic, 1,171 at `D` pins, 707 at macro pins) and 598 scan
+  hops. Three attempts are recorded: one tree for gated and ungated
+  registers (run 14, not taken: the macro taps could not reach their
+  lead), the chains by the tree and the copy path one level up (run 14,
+  taken), and a tree with shorter wire between its buffers (run 15, tree
+  stage only: more hold buffers on the placement estimate). What limits the
+  rest, by kind, is in run 14's record.
+- Port registers: 51.1 ps from the mean at SS (release 1.1: 54.0 ps; limit
+  55.6 ps, aim 50 ps). The 23 latest are all in the drain, under a trunk
+  net whose repeater drives ten leaf buffers over long wires (run 15's
+  record); resizing that repeater gains at most 0.6 ps, and a tree with
+  shorter wire between buffers was tried at the tree stage only.
+- Inside the clock tree, 89 buffer inputs see more than 100 ps at TT (the
+  worst 266 ps; Liberty limit 320 ps) and the copy queue's two first-entry
+  gates 92.8 and 102.5 ps at their clock pins. Register clock pins are at
+  most 47.7 ps (limit 60).
+- Leakage was not recovered: 0.116 mW at TT in release 1.1, 0.07% of the
+  block's power (`runs/power_baseline.rst`).
 - The abstract LEF cannot describe the L (the technology has no overlap
   layer).
 - Mutant survivor: an inverted clock on one order-table row gate, which
