@@ -305,17 +305,21 @@ fields stable until ``reg_ack``.
 
 A write takes effect in ``clk`` before its ``reg_ack`` is given. The access
 is made in one ``clk`` cycle, the access cycle. A read returns the register
-values in the access cycle, and a write changes the register at the end of
-the access cycle, so every event in the access cycle still sees the old
-value. Every read is atomic.
+values in the access cycle. A write changes the register at the end of the
+access cycle, so every event in the access cycle still sees the old value,
+except a snapshot completing in the access cycle of a ``MAX_LATENCY`` write,
+which is applied after the clear (see Register map). Every read is atomic.
 
 Register map
 ------------
 
 Addresses are register indices. Every address not listed reads 0 and
-ignores writes. Writes to read-only registers are ignored and acknowledged.
-Counters are 32 bits and wrap. Reset values are those after the main reset.
-The register reset changes no register.
+ignores writes. Writes to read-only (RO) registers are ignored and
+acknowledged. ``MAX_LATENCY`` is the one clear-on-write (WC) register. It
+reads like a read-only register, and a write to it, whatever its data,
+clears it. Like every write, that write gets one ``reg_ack`` with 0 on
+``reg_rdata``. Counters are 32 bits and wrap. Reset values are those after
+the main reset. The register reset changes no register.
 
 .. list-table::
    :header-rows: 1
@@ -390,10 +394,12 @@ The register reset changes no register.
      - records sent, counted when beat 3 is taken
    * - 0x019
      - ``MAX_LATENCY``
-     - RO
+     - WC
      - 0
      - longest tick-to-complete time, the completion cycle minus the cycle
-       of the accepted tick
+       of the accepted tick, since the main reset or the last write. A
+       write clears it. Release 1.2 ignored the write and kept the longest
+       time since the main reset
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -422,6 +428,13 @@ The register reset changes no register.
 
 Bits 1:0 of ``STATUS`` rise when the init passes finish, 128 cycles after
 the main domain leaves reset.
+
+A write to ``MAX_LATENCY`` clears it at the end of the write's access
+cycle, which opens a new measurement window. A snapshot that completes in
+that same cycle belongs to the new window. Its completion is applied after
+the clear, and the register then holds that snapshot's latency, not 0. The
+main reset clears the register, and the register reset alone leaves it as
+it is.
 
 Counter timing
 --------------
@@ -461,6 +474,12 @@ cycle, so the first access cycle that returns it is:
 
 Each record of a snapshot is one copy, so the two copy counters together
 grow by the record count of every snapshot.
+
+The register port makes one access at a time, so a read never shares its
+access cycle with a write. Around a ``MAX_LATENCY`` write with access cycle
+*w*, a read with an earlier access cycle returns the value from before the
+clear. A read with a later access cycle *r* returns the longest latency of
+the snapshots that complete in cycles *w* to *r*\ −1, or 0 if none does.
 
 Control bits
 ------------
@@ -628,6 +647,12 @@ Requests that meet
      - Counters are read-only, so the write is ignored and the event is
        counted. A write to ``CTRL`` changes it at the end of the access
        cycle, so an event in that cycle sees the old value
+   * - A ``MAX_LATENCY`` write whose access cycle meets a snapshot
+       completion
+     - The completion is applied after the clear, and the register holds
+       that snapshot's latency. The completion cycle is not visible at the
+       ports, so seen from the port such a write leaves either 0 or that
+       snapshot's latency
    * - A read of a counter, ``EPOCH``, ``MAX_LATENCY`` or ``STATUS`` and
        the event that changes it
      - The read returns the whole value from before the event or from after

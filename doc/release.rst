@@ -2,6 +2,34 @@
 Coquina-BSE release notes
 ===========================
 
+1.3
+===
+
+Coquina-BSE 1.3 changes one register. A register write to ``MAX_LATENCY``
+(0x019), whatever its data, now clears it, so software can read the longest
+tick-to-complete time of each measurement window and start the next window
+with a write. In release 1.2 the write was ignored, and the register held
+the longest time since the main reset.
+
+- **The clear.** The write clears the register at the end of its access
+  cycle. A snapshot that completes in that access cycle is applied after the
+  clear, so the register then holds that snapshot's latency. The completion
+  cycle is not visible at the ports, so seen from the port a write that
+  meets a completion leaves either 0 or that snapshot's latency. The
+  interface specification gives the rule in section Register map and the
+  reads around a clear in section Counter timing.
+- **The write is acknowledged as before.** It gets one ``reg_ack`` with 0
+  on ``reg_rdata``, like every write.
+- **Software that writes every register.** A loop that writes a word to
+  each register, which left ``MAX_LATENCY`` unchanged in 1.2, now clears it.
+
+Nothing changes at the pins. The reset values are those of 1.2: the main
+reset clears ``MAX_LATENCY``, and the register reset alone changes no
+register. Every other register, the handshake and its timing, the counter
+timing, the port budgets and the limits are those of 1.2. The change is made
+as an ECO on the signed-off database of release 1.2 (commit 68a6a48), whose
+RTL stays frozen.
+
 1.2
 ===
 
@@ -46,8 +74,8 @@ clone was made at commit 076058f and brought to a3f36fa after its ECO stage;
 the commits between change the second repair round, the committed views and
 records, so make kept the earlier stages by their content keys. The final
 DEF, netlists and SPEF equal those of run 15, the same flow in the main
-build. The commits after a3f36fa up to the one tagged ``v1.2`` add the
-record, records and notes and change no input of the flow.
+build. Release 1.2 is commit 68a6a48, and the commits after a3f36fa up to it
+add the record, records and notes and change no input of the flow.
 
 The hand-off views are the set of 1.0 (see Contents under 1.0), built by
 ``make views`` from run 16's final database; the LEF, Liberty and SDC views
@@ -209,9 +237,9 @@ the routed ECO, the second repair round and the final stage. The
 comparison of 17 figures with the record that run 12's ``--record`` run
 (SIGNOFF PASS, 28 passed) wrote on the same flow, and ``make checks`` passes
 6 of 6. Run 13's final DEF and netlist equal run 12's, so every figure below
-is run 12's and holds for the release. The commits after 2cd63b2 up to the
-one tagged ``v1.1`` add records, notes and a report script, and change no
-input of the flow.
+is run 12's and holds for the release. Release 1.1 is commit a75a1e9, and
+the commits after 2cd63b2 up to it add records, notes and a report script,
+and change no input of the flow.
 
 The hand-off views are the same set as in 1.0 (see Contents under 1.0),
 built by ``make views`` from run 13's final database. The manifest records commit 2cd63b2, the database and the
@@ -321,8 +349,8 @@ the seven-metal stack. It is built from the frozen RTL of commit e132dbb by
 the flow and configuration of commit e88d20f. The release run (run 11)
 built it with an empty ``build/`` from a fresh clone, of commit befe9ae up
 to the ECO on the routed database and of e88d20f from there, since
-e88d20f changes no input of the earlier stages. The commit tagged ``v1.0``
-adds the run's records and these notes.
+e88d20f changes no input of the earlier stages. Release 1.0 is commit
+dad592f, which adds the run's records and these notes.
 
 **This release is not signed off.** The whole sign-off run on run 11's GDS
 (signoff 1.6d, ``--record``) ended in SIGNOFF FAIL, with 25 checks passed

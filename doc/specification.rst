@@ -119,8 +119,8 @@ Resets.
 The main reset (``rst_n``) clears the epoch counter, the epoch table (every
 entry clean), the lane pipelines, windows and copy queues, the snapshot
 state (no snapshot open, both sets empty, set A filling first), the drain,
-the control register, every counter, and the ``clk`` side of the register
-handshake. The book macros are not cleared by the reset itself. When the
+the control register, every counter, ``MAX_LATENCY`` and the ``clk`` side of
+the register handshake. The book macros are not cleared by the reset itself. When the
 main domain leaves reset, each lane writes the empty record to all 128
 addresses of its macros, one per cycle, before its ready can rise.
 
@@ -611,6 +611,16 @@ Control bits reset to disabled. Counters are 32 bits, wrap, and are clocked
 through clock gates whose enable is the increment ORed with the domain's
 reset, so the synchronous clear reaches them. Where both lanes report an
 event in the same cycle, the counter adds both.
+
+``MAX_LATENCY`` is held in ``bse_snap_ctrl``. A latency count starts at 1 in
+the cycle after an accepted tick and rises by one a cycle while the snapshot
+is open, so in the completion cycle it equals the completion cycle minus the
+tick cycle. At completion the register loads the count if the count is
+larger. A register write to ``MAX_LATENCY``, whatever its data, clears the
+register at the end of its access cycle. A snapshot that completes in that
+access cycle is applied after the clear, so the register then holds that
+snapshot's latency. An assertion in ``bse_snap_ctrl`` checks this rule in
+every cycle.
 
 Lane split
 ==========
