@@ -34,11 +34,14 @@ model:
 
 -include flow/flow.mk
 -include tests/checks.mk
+-include eco/eco1.mk
+-include eco/checks.mk
 
 # hand-off views of the routed block, one OpenROAD session for each corner
 VIEW_OUT := $(CURDIR)/build/views
 VIEW_RESULTS ?= $(FLOW_RESULTS)
 VIEW_SIGNOFF ?= $(CURDIR)/build/signoff/coquina_bse
+VIEW_SCAN_DB ?= $(VIEW_RESULTS)/4_1_cts.odb
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift flow
 VIEW_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
@@ -61,7 +64,8 @@ define view_session
 
 endef
 
-views: flow-final
+# the views of one results folder, also used by the ECO's views
+define view_files
 	rm -rf $(addprefix $(VIEW_OUT)/,gds lef lib spef sdc verilog logs manifest.json)
 	mkdir -p $(addprefix $(VIEW_OUT)/,gds lef lib spef sdc verilog logs)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,corner_$(corner),\
@@ -70,7 +74,7 @@ views: flow-final
 	  $(VIEW_ENV) VIEW_MODE=$(mode) $(VIEW_OPENROAD) flow/scripts/views_sdc.tcl))
 	$(call view_session,lef,VIEW_RESULTS=$(VIEW_RESULTS) VIEW_LEF=$(VIEW_OUT)/lef/coquina_bse.lef \
 	  $(VIEW_OPENROAD) flow/scripts/views_lef.tcl)
-	$(call view_session,netlist_scan,VIEW_DB=$(VIEW_RESULTS)/4_1_cts.odb \
+	$(call view_session,netlist_scan,VIEW_DB=$(VIEW_SCAN_DB) \
 	  VIEW_NETLIST=$(VIEW_OUT)/verilog/coquina_bse.scan.v $(VIEW_OPENROAD) flow/scripts/views_netlist.tcl)
 	$(call view_session,netlist_lvs,VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_NETLIST_PHYSICAL=1 \
 	  VIEW_NETLIST=$(VIEW_OUT)/verilog/coquina_bse.lvs.v $(VIEW_OPENROAD) flow/scripts/views_netlist.tcl)
@@ -79,9 +83,13 @@ views: flow-final
 	cp $(VIEW_RESULTS)/6_final.v $(VIEW_OUT)/verilog/coquina_bse.final.v
 	$(VIEW_MANIFEST)
 	cat $(VIEW_OUT)/logs/sessions.txt
+endef
+
+views: flow-final
+	$(view_files)
 
 VIEW_MANIFEST = VIEW_ROOT=$(CURDIR) VIEW_OUT=$(VIEW_OUT) VIEW_RESULTS=$(VIEW_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-  VIEW_SIGNOFF=$(VIEW_SIGNOFF) VIEW_CORNERS='$(VIEW_CORNERS)' \
+  VIEW_SIGNOFF=$(VIEW_SIGNOFF) VIEW_SCAN_DB=$(VIEW_SCAN_DB) VIEW_CORNERS='$(VIEW_CORNERS)' \
   $(foreach corner,$(VIEW_CORNERS),VIEW_RCX_RULES_$(corner)=$(VIEW_RCX_RULES_$(corner))) \
   tclsh flow/scripts/views_manifest.tcl
 

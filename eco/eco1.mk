@@ -66,12 +66,13 @@ $(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.key | $(ECO1_STAMPS)/src.done bu
 ECO1_LEFS := $(addprefix $(FLOW_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_128x64.lef fakeram_256x128.lef)
 ECO1_KEY_DIFF := $(ECO1_KEY_SYNTH)$(call flow_text_hash,$(FLOW_KEY_SYNTH))$(call eco1_hash,$(ECO1_SCRIPTS)/eco1_cones.py $(ECO1_SCRIPTS)/eco1_blif.tcl)
-# the ECO on the base's final database, with four threads in every session
+# the ECO on the base's final database: four threads a session, eight for detailed routing
 ECO1_THREADS := 4
+ECO1_ROUTE_THREADS := 8
 # margins that the routed ECO keeps for sign-off (eco1_timing.tcl)
 ECO1_MARGINS := ECO1_SETUP_MARGIN=10 ECO1_HOLD_MARGIN=15
 ECO1_SETTINGS := ECO1_REPORTS=$(ECO1_REPORTS) ECO1_PATCH=$(ECO1_WORK)/eco1_patch.tcl ECO1_DRT_END_ITER=20
-ECO1_KEY_APPLY := $(ECO1_KEY_DIFF)$(shell cat $(FLOW_STAMPS)/final.key)$(call eco1_hash,$(ECO1_SCRIPTS)/eco1_apply.tcl)$(call flow_text_hash,$(ECO1_SETTINGS) $(ECO1_THREADS))
+ECO1_KEY_APPLY := $(ECO1_KEY_DIFF)$(shell cat $(FLOW_STAMPS)/final.key)$(call eco1_hash,$(ECO1_SCRIPTS)/eco1_apply.tcl)$(call flow_text_hash,$(ECO1_SETTINGS) $(ECO1_THREADS) $(ECO1_ROUTE_THREADS))
 ECO1_KEY_ROUTE := $(ECO1_KEY_APPLY)$(call eco1_hash,$(ECO1_SCRIPTS)/eco1_route.tcl)
 ECO1_KEY_FINAL := $(ECO1_KEY_ROUTE)$(call flow_text_hash,$(ECO1_MARGINS))$(call eco1_hash,$(ECO1_SCRIPTS)/eco1_extract.tcl $(ECO1_SCRIPTS)/eco1_timing.tcl \
   $(ECO1_SCRIPTS)/eco1_fill.tcl $(FLOW_SCRIPTS)/pre_final.tcl)
@@ -112,7 +113,7 @@ eco1-route: $(ECO1_STAMPS)/route.done
 $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.key $(ECO1_STAMPS)/apply.done
 	rm -f $(ECO1_RESULTS)/eco1_2_route_retry.txt $(ECO1_LOGS)/eco1_2_route_session*
 	for session in $$(seq 1 $(ECO1_ROUTE_SESSIONS)); do \
-	  if $(ECO1_RUN) RUN_SCRIPT=$(ECO1_SCRIPTS)/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_2_route; then \
+	  if $(ECO1_RUN) NUM_CORES=$(ECO1_ROUTE_THREADS) RUN_SCRIPT=$(ECO1_SCRIPTS)/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_2_route; then \
 	    echo "eco1 route: session $$session routed" >> $(ECO1_LOGS)/eco1_2_route_sessions.txt; break; fi; \
 	  cp $(ECO1_LOGS)/eco1_2_route.log $(ECO1_LOGS)/eco1_2_route_session$$session.log; \
 	  listed=$$(cat $(ECO1_RESULTS)/eco1_2_route_retry.txt 2>/dev/null | wc -l); \

@@ -1,9 +1,13 @@
+import os
 import re
 import sys
+from collections import Counter
 
 import odb
 
-results_dir, config_path = sys.argv[1], sys.argv[2]
+# With --final the checks read the final database, for an ECO that has no placement stage
+final = "--final" in sys.argv[1:]
+results_dir, config_path = [argument for argument in sys.argv[1:] if argument != "--final"]
 failures = []
 
 
@@ -13,8 +17,13 @@ def check(condition, message):
 
 
 def load(name):
+    path = f"{results_dir}/{name}"
+    if not os.path.isfile(path):
+        print(f"FAIL no database {path}")
+        print("floorplan: 1 failures")
+        sys.exit(1)
     database = odb.dbDatabase.create()
-    odb.read_db(database, f"{results_dir}/{name}")
+    odb.read_db(database, path)
     return database, database.getChip().getBlock()
 
 
@@ -24,7 +33,7 @@ for line in open(config_path):
     if match:
         settings[match.group(1)] = match.group(2).strip()
 
-database, block = load("3_place.odb")
+database, block = load("6_final.odb" if final else "3_place.odb")
 dbu = block.getDbUnitsPerMicron()
 tech = database.getTech()
 
@@ -48,10 +57,30 @@ def in_notch(box):
 
 
 # starting utilization: the synthesized cells and the macros over the rows of the L
-_, start = load("2_1_floorplan.odb")
-core_area = sum(row.getSiteCount() * row.getSite().getWidth() * row.getSite().getHeight() for row in start.getRows())
-_, synthesized = load("1_synth.odb")
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in synthesized.getInsts())
+if final:
+    # The floorplan's rows filled the core polygon exactly, and the final database keeps
+    # that polygon while its rows are cut at the macros, so the polygon's area is used.
+    # The synthesized cells are counted from the netlist, with the masters of the database.
+    points = [(point.getX(), point.getY()) for point in block.getCoreAreaPolygon().getPoints()]
+    core_area = abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))) / 2
+    netlist_path = f"{results_dir}/1_2_yosys.v"
+    if not os.path.isfile(netlist_path):
+        print(f"FAIL no synthesized netlist {netlist_path}")
+        print("floorplan: 1 failures")
+        sys.exit(1)
+    cells = Counter(re.findall(r"^\s+([A-Za-z_]\w*)\s+\S+\s*\($", open(netlist_path).read(), re.M))
+    cell_area = 0
+    for name, count in cells.items():
+        master = database.findMaster(name)
+        check(master is not None, f"{name} of the synthesized netlist is no master of the database")
+        if master:
+            cell_area += count * master.getWidth() * master.getHeight()
+    check(sum(cells.values()) > 0, f"no cells in {netlist_path}")
+else:
+    _, start = load("2_1_floorplan.odb")
+    core_area = sum(row.getSiteCount() * row.getSite().getWidth() * row.getSite().getHeight() for row in start.getRows())
+    _, synthesized = load("1_synth.odb")
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in synthesized.getInsts())
 utilization = cell_area / core_area
 print(f"start utilization {utilization:.1%} of {core_area / dbu / dbu:.0f} um2")
 check(0.51 <= utilization <= 0.53, f"start utilization {utilization:.1%}, target 52%")
@@ -108,11 +137,18 @@ for net in block.getNets():
     for swire in net.getSWires():
         for box in swire.getWires():
             check(not in_notch(box), f"{net.getName()} has a strap in the notch")
+    # the wire's bounding box comes back as an optional that Python cannot read, so its shapes are walked
     wire = net.getWire()
     if wire:
-        bounds = wire.getBBox()
-        if bounds:
-            check(not (bounds.xMin() >= notch_x and bounds.yMin() >= notch_y), f"{net.getName()} is routed in the notch")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        routed_in_notch = False
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                routed_in_notch |= in_notch(piece.shape.getBox())
+        check(not routed_in_notch, f"{net.getName()} is routed in the notch")
 routing_layers = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
 blocked = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
            if obstruction.getBBox().getTechLayer() and obstruction.getBBox().xMin() <= notch_x

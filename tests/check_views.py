@@ -24,12 +24,24 @@ SETUP_HOLD_TOLERANCE_PS = 2.0
 OUTPUT_TOLERANCE_PS = 2.0
 
 
-def database_counts(path):
-    import odb
+def database_counts(path, lefs):
+    if path.endswith(".v"):
+        # a synthesized netlist is linked against the LEFs, as the flow makes its synthesis database
+        from openroad import Design, Tech
 
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    block = database.getChip().getBlock()
+        tech = Tech()
+        for lef in lefs:
+            tech.readLef(lef)
+        design = Design(tech)
+        design.readVerilog(path)
+        design.link(DESIGN)
+        block = design.getBlock()
+    else:
+        import odb
+
+        database = odb.dbDatabase.create()
+        odb.read_db(database, path)
+        block = database.getChip().getBlock()
     instances = {}
     for instance in block.getInsts():
         master = instance.getMaster()
@@ -673,7 +685,7 @@ def check_netlist(checks, label, netlist, counts, physical):
                          + (f"; on other nets {len(rewired)}, e.g. {rewired[0]}" if rewired else ""))
 
 
-def read_database_counts(database, work):
+def read_database_counts(database, work, lefs=()):
     cache = work / (Path(database).stem + ".counts.json")
     if cache.is_file() and cache.stat().st_mtime > Path(database).stat().st_mtime:
         counts = json.loads(cache.read_text())
@@ -681,8 +693,13 @@ def read_database_counts(database, work):
             return counts
     if not Path(database).is_file():
         return None
-    run = subprocess.run(["openroad", "-python", "-threads", "1", "-no_init", "-no_splash", "-exit", __file__, "--database-counts", str(database)],
-                         capture_output=True, text=True)
+    command = ["openroad", "-python", "-threads", "1", "-no_init", "-no_splash", "-exit", __file__, "--database-counts", str(database)]
+    if str(database).endswith(".v"):
+        if not lefs:
+            print(f"check_views: no LEFs given to link {database}")
+            return None
+        command += ["--lefs", " ".join(lefs)]
+    run = subprocess.run(command, capture_output=True, text=True)
     lines = [line for line in run.stdout.splitlines() if line.startswith("{")]
     if run.returncode != 0 or not lines:
         print(run.stdout[-2000:], run.stderr[-2000:])
@@ -779,9 +796,10 @@ def main():
     parser.add_argument("--work", default=None)
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--lefs", default="")
     arguments = parser.parse_args()
     if arguments.database_counts:
-        database_counts(arguments.database_counts)
+        database_counts(arguments.database_counts, arguments.lefs.split())
         return 0
 
     views = Path(arguments.views)
@@ -830,7 +848,7 @@ def main():
     for netlist, physical in [("synth", False), ("scan", False), ("final", False), ("lvs", True)]:
         path = f"verilog/{DESIGN}.{netlist}.v"
         database = manifest["netlists"][netlist]
-        counts = read_database_counts(database, work)
+        counts = read_database_counts(database, work, arguments.lefs.split())
         netlist_counts[netlist] = counts
         check_netlist(checks, f"{netlist} netlist against {Path(database).name}", views / path, counts, physical)
 

@@ -24,6 +24,9 @@ step() {
 step platform make platform
 step signoff-function signoff run signoff/coquina_bse.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 step reset-x sh tests/reset_x/run.sh
+# release 1.3's ECO: the patched copy of the design, bench and model, and its bench runs
+step eco1-source make eco1-src
+step eco1-function signoff run signoff/coquina_bse_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1
 step flow-place make flow-place
 step floorplan-targets make flow-check-floorplan
 # the tree stage runs its scripts (pre_cts.tcl, post_cts.tcl); the routed stages need a
@@ -32,7 +35,9 @@ step flow-cts make flow-cts
 step routed-stage-scripts tclsh tests/check_tcl_scripts.tcl --self-test \
   flow/scripts/post_grt.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_fix_extract.tcl flow/scripts/eco_fix.tcl flow/scripts/eco_fix_route.tcl \
-  flow/scripts/pre_final.tcl
+  flow/scripts/pre_final.tcl \
+  eco/scripts/eco1_apply.tcl eco/scripts/eco1_route.tcl eco/scripts/eco1_extract.tcl eco/scripts/eco1_timing.tcl \
+  eco/scripts/eco1_fill.tcl eco/scripts/eco1_blif.tcl
 step signoff-early signoff run signoff/coquina_bse.toml --early build/flow/results/asap7/coquina_bse/base/3_place.odb --out build/signoff-ci-early
 
 [ -n "$failures" ] && echo "failed steps:$failures"

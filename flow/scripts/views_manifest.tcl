@@ -7,6 +7,11 @@ set platform $::env(PLATFORM_DIR)
 set signoff $::env(VIEW_SIGNOFF)
 set design coquina_bse
 
+# An ECO has no tree-stage or synthesis database of its own. Its scan view is written from
+# the final database, and the synth view is compared with its synthesized netlist.
+set scan_source [expr { [info exists ::env(VIEW_SCAN_DB)] ? $::env(VIEW_SCAN_DB) : "$results/4_1_cts.odb" }]
+set synth_reference [expr { [info exists ::env(VIEW_SYNTH_REFERENCE)] ? $::env(VIEW_SYNTH_REFERENCE) : "$results/1_synth.odb" }]
+
 proc quoted { text } {
   return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
 }
@@ -28,7 +33,7 @@ set sources [dict create \
   gds/$design.gds "$results/6_final.gds" \
   lef/$design.lef "$results/6_final.odb" \
   verilog/$design.synth.v "$results/1_2_yosys.v" \
-  verilog/$design.scan.v "$results/4_1_cts.odb" \
+  verilog/$design.scan.v "$scan_source" \
   verilog/$design.final.v "$results/6_final.v" \
   verilog/$design.lvs.v "$results/6_final.odb" \
   sdc/$design.func.sdc "$root/constraints/func.sdc" \
@@ -95,15 +100,17 @@ if { [file exists $signoff/report.json] } {
   set signoff_report [quoted [checksum $signoff/report.json]]
 }
 
+set target [expr { [info exists ::env(VIEW_TARGET)] ? $::env(VIEW_TARGET) : "make views" }]
+
 set handle [open $out/manifest.json w]
 puts $handle "\{"
 puts $handle "  \"design\": [quoted $design],"
-puts $handle "  \"generated_by\": \"make views (flow/scripts/views*.tcl)\","
+puts $handle "  \"generated_by\": \"$target (flow/scripts/views*.tcl)\","
 puts $handle "  \"commit\": [quoted $commit],"
 puts $handle "  \"modified_files\": \[[join $modified {, }]\],"
 puts $handle "  \"openroad\": [quoted $tool],"
 puts $handle "  \"database\": \{\"path\": [quoted $results/6_final.odb], \"sha256\": [quoted [checksum $results/6_final.odb]]\},"
-puts $handle "  \"netlists\": \{\"synth\": [quoted $results/1_synth.odb], \"scan\": [quoted $results/4_1_cts.odb], \"final\": [quoted $results/6_final.odb], \"lvs\": [quoted $results/6_final.odb]\},"
+puts $handle "  \"netlists\": \{\"synth\": [quoted $synth_reference], \"scan\": [quoted $scan_source], \"final\": [quoted $results/6_final.odb], \"lvs\": [quoted $results/6_final.odb]\},"
 puts $handle "  \"signoff_run\": \{\"path\": [quoted $signoff], \"report_sha256\": $signoff_report\},"
 puts $handle "  \"platform\": \{\"path\": [quoted $platform], \"built_by\": \"make platform\", \"trim_script\": [file_entry $root flow/platform/trim_platform.tcl]\},"
 puts $handle "  \"extraction_rules\": \{[join $rules {, }]\},"

@@ -2,7 +2,9 @@
 
 cd "$(dirname "$0")/../.." || exit 1
 
-out=build/reset_x
+# RESET_X_RTL names another copy of the RTL, such as an ECO's patched one
+rtl=${RESET_X_RTL:-rtl}
+out=${RESET_X_OUT:-build/reset_x}
 mkdir -p "$out"
 
 defines=""
@@ -15,9 +17,9 @@ if [ "$1" = "--no-reset" ]; then
 
   # shorthand for the control register of the register file
   if [ "$register" = "ctrl" ]; then
-    instance=$(sed -n 's/^[[:space:]]*bse_regs[[:space:]]\{1,\}\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' rtl/coquina_bse.v | head -n 1)
+    instance=$(sed -n 's/^[[:space:]]*bse_regs[[:space:]]\{1,\}\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$rtl/coquina_bse.v" | head -n 1)
     if [ -z "$instance" ]; then
-      echo "RESET_X FAIL: no bse_regs instance in rtl/coquina_bse.v"
+      echo "RESET_X FAIL: no bse_regs instance in $rtl/coquina_bse.v"
       exit 1
     fi
     register="$instance.ctrl_q"
@@ -30,7 +32,7 @@ elif [ -n "$1" ]; then
 fi
 
 # a check that cannot run fails
-for file in rtl/coquina_bse.v tests/reset_x/icg_cell_model.v tests/reset_x/reset_x_tb.sv; do
+for file in "$rtl/coquina_bse.v" tests/reset_x/icg_cell_model.v tests/reset_x/reset_x_tb.sv; do
   if [ ! -f "$file" ]; then
     echo "RESET_X FAIL: $file is missing"
     exit 1
@@ -41,7 +43,7 @@ done
 # of the RTL. They drive nothing, and immediate assertions stay.
 rm -rf "$out/rtl"
 mkdir -p "$out/rtl"
-cp rtl/*.v "$out/rtl/"
+cp "$rtl"/*.v "$out/rtl/"
 perl -0pi -e 's/\bassert\s+property\b.*?;//gs' "$out"/rtl/*.v
 
 # the testbench comes first so that its timescale applies to the design

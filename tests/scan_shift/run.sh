@@ -14,7 +14,7 @@ netlist=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
 chains=$(cd "$(dirname "$2")" && pwd)/$(basename "$2")
 
 cd "$(dirname "$0")/../.." || exit 1
-out=build/scan/shift
+out=${SCAN_SHIFT_OUT:-build/scan/shift}
 rm -rf "$out"
 mkdir -p "$out"
 
