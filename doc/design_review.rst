@@ -497,3 +497,83 @@ P5.
        database); on run 14, check-views passes 23 of 23 and its scan check
        fails on a copy with two chain links exchanged, and the shift
        simulation of the final netlist passes (``make checks`` 6 of 6)
+
+Release 1.3 plan
+================
+
+The plan for release 1.3 (``MAX_LATENCY`` cleared by a register write, as an
+ECO on release 1.2's final database) had one review pass before work began.
+Its five findings are E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 23 19 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - The scan view and the view check read the synthesis and tree-stage
+       databases, the four-state reset check simulates ``rtl/`` and the
+       floorplan check reads the placement. Run on the ECO, they would
+       pass on release 1.2's files and say nothing of release 1.3.
+     - high
+     - Every check and view of the ECO reads the ECO's own folder and the
+       patched RTL copy (``make eco1-checks``, ``make eco1-check-views``,
+       ``make eco1-views``). Where the ECO has no stage of its own, the
+       integration notes (section Release 1.3) say what the check reads
+       instead and why that is enough. A missing file fails the check.
+     - ``make eco1-checks``, ``make eco1-check-views``
+     - RESULT_E1
+   * - E2
+     - The frozen bench writes a random word to every read-only register
+       and then requires ``MAX_LATENCY`` to be non-zero after a snapshot.
+       A bench changed only to pass on the patched design could still pass
+       on the unpatched one, and so test nothing of the change.
+     - high
+     - The ``regs`` run holds the test of the clear, written from the
+       interface text, and is run once on the unpatched RTL, where it must
+       fail.
+     - ``test=regs`` on the patched and the unpatched RTL
+     - the twelve runs pass on the patched RTL (record of the ECO's bench).
+       On the unpatched RTL only ``regs`` fails: ``MAX_LATENCY reads 137 in
+       an access between cycles 9585 and 9665, expected 0``
+   * - E3
+     - A release with two sign-off runs a level follows a base build of
+       over three hours, and would not end within a session.
+     - medium
+     - The ECO's record is made on a development build and committed
+       first. The release run clones the release candidate, builds both
+       levels and runs both configurations with the base's views and
+       sign-off run beside the ECO's build, with fixed thread counts. If
+       the stage times say the run cannot end in time, it stops after both
+       final databases and finishes later on the same build.
+     - the release run's record of stage times and thread counts
+     - RESULT_E3
+   * - E4
+     - Every ECO route on this block so far stopped once or twice with
+       DRT-1231 on a pin of a net that the ECO did not touch. A full
+       reroute after that would no longer be an ECO.
+     - high
+     - The route stage starts a new OpenROAD session with the listed pins'
+       nets stripped of their wires, counts them as rerouted, and stops
+       with the markers listed if any are left, never routing the block
+       again.
+     - the ECO route's session log and report
+     - RESULT_E4
+   * - E5
+     - A completion in the access cycle of a ``MAX_LATENCY`` write is not
+       visible at the ports, so the bench alone cannot show that the
+       same-cycle rule (the completion applied after the clear) holds, or
+       that a test ever reached it.
+     - high
+     - An assertion beside the register checks the rule on every cycle,
+       and a cover point beside it prints a line for each write whose
+       access cycle meets a completion, so the run's log gives the count.
+     - the assertion and cover point in ``bse_snap_ctrl`` (RTL patch),
+       ``test=regs``
+     - ``test=regs,seed=8`` prints 4 cover lines (one a sweep pass), ten
+       other seeds 3 to 5; no assertion fired in any run

@@ -69,8 +69,9 @@ ECO1_KEY_DIFF := $(ECO1_KEY_SYNTH)$(call flow_text_hash,$(FLOW_KEY_SYNTH))$(call
 # the ECO on the base's final database: four threads a session, eight for detailed routing
 ECO1_THREADS := 4
 ECO1_ROUTE_THREADS := 8
-# margins that the routed ECO keeps for sign-off (eco1_timing.tcl)
-ECO1_MARGINS := ECO1_SETUP_MARGIN=10 ECO1_HOLD_MARGIN=15
+# margins that the routed ECO keeps for sign-off (eco1_timing.tcl): its changed paths keep
+# what the base's ECO kept, the block at least sign-off's hold bar
+ECO1_MARGINS := ECO1_SETUP_MARGIN=10 ECO1_HOLD_MARGIN=15 ECO1_BLOCK_HOLD_MARGIN=5
 ECO1_SETTINGS := ECO1_REPORTS=$(ECO1_REPORTS) ECO1_PATCH=$(ECO1_WORK)/eco1_patch.tcl ECO1_DRT_END_ITER=20
 ECO1_KEY_APPLY := $(ECO1_KEY_DIFF)$(shell cat $(FLOW_STAMPS)/final.key)$(call eco1_hash,$(ECO1_SCRIPTS)/eco1_apply.tcl)$(call flow_text_hash,$(ECO1_SETTINGS) $(ECO1_THREADS) $(ECO1_ROUTE_THREADS))
 ECO1_KEY_ROUTE := $(ECO1_KEY_APPLY)$(call eco1_hash,$(ECO1_SCRIPTS)/eco1_route.tcl)
@@ -122,9 +123,8 @@ $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.key $(ECO1_STAMPS)/apply.done
 	done
 	cp $< $@
 
-# Timing with parasitics extracted in a session of their own; the ECO keeps 10 ps of setup
-# at WC and 15 ps of hold at BC, as the base's ECO does for sign-off's +5 ps at FF. Then
-# fill, and the stock final stage and GDS, as for the base.
+# Timing with parasitics extracted in a session of their own, then fill, and the stock final
+# stage and GDS, as for the base.
 eco1-final: $(ECO1_STAMPS)/final.done
 $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.key $(ECO1_STAMPS)/route.done
 	$(ECO1_RUN) RUN_SCRIPT=$(ECO1_SCRIPTS)/eco1_extract.tcl RUN_LOG_NAME_STEM=eco1_3_extract

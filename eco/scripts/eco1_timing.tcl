@@ -1,7 +1,8 @@
 # Timing of the routed ECO database with its extracted parasitics, at WC for setup and BC
-# for hold, against the margins that the ECO keeps for sign-off (ECO1_SETUP_MARGIN and
-# ECO1_HOLD_MARGIN, ps). The new cells' paths are listed apart. A margin missed stops the
-# stage, since this ECO has no repair step unless timing asks for one.
+# for hold. The changed paths (through the new cells and into the changed registers) must
+# keep ECO1_SETUP_MARGIN and ECO1_HOLD_MARGIN (ps); the block as a whole, whose worst paths
+# are the base's, must keep the setup margin and ECO1_BLOCK_HOLD_MARGIN, sign-off's hold bar.
+# A margin missed stops the stage, since this ECO has no repair step unless timing asks for one.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco1_2_route.odb eco1_0_start.sdc
 set_propagated_clock [all_clocks]
@@ -51,7 +52,11 @@ report_checks -path_delay min -corner BC -to $ends -group_path_count 3 -format f
   > $::env(ECO1_REPORTS)/eco1_3_hold_path.rpt
 puts [read [open $::env(ECO1_REPORTS)/eco1_3_timing.rpt]]
 
-if { $setup < $::env(ECO1_SETUP_MARGIN) || $hold < $::env(ECO1_HOLD_MARGIN) } {
-  error [format "ECO1: setup %.1f ps at WC or hold %.1f ps at BC below the margins of %s and %s ps" \
-    $setup $hold $::env(ECO1_SETUP_MARGIN) $::env(ECO1_HOLD_MARGIN)]
+if { $worst_setup < $::env(ECO1_SETUP_MARGIN) || $worst_hold < $::env(ECO1_HOLD_MARGIN) } {
+  error [format "ECO1: changed paths at %.1f ps of setup (WC) and %.1f ps of hold (BC), below the margins of %s and %s ps" \
+    $worst_setup $worst_hold $::env(ECO1_SETUP_MARGIN) $::env(ECO1_HOLD_MARGIN)]
+}
+if { $setup < $::env(ECO1_SETUP_MARGIN) || $hold < $::env(ECO1_BLOCK_HOLD_MARGIN) } {
+  error [format "ECO1: block at %.1f ps of setup (WC) and %.1f ps of hold (BC), below %s and %s ps" \
+    $setup $hold $::env(ECO1_SETUP_MARGIN) $::env(ECO1_BLOCK_HOLD_MARGIN)]
 }

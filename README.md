@@ -43,7 +43,7 @@ Against release 1.1: hold cells 5,771 of 57,668 standard cells (10.0%)
 against 7,949 of 59,194 (13.4%), port registers 51.1 ps from the mean
 against 54.0 ps, power 142.77 mW against 142.79 mW at TT (clock network
 7.54 against 7.50 mW). The aims of about 5% hold cells and 50 ps of port
-skew are not reached (see Open). Release 1.1 (tag `v1.1`, runs 12 and 13)
+skew are not reached (see Open). Release 1.1 (commit a75a1e9, runs 12 and 13)
 was signed off the same way.
 
 | Target | Specification | Measured (run 16) | Source |
@@ -162,7 +162,7 @@ review or a failing test, recorded under `runs/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, mutants and coverage in `signoff`, the four-state reset check, the flow through the clock tree, the floorplan check, a read of the routed stages' scripts and an early sign-off run |
+| `make ci` | the test command: function, mutants and coverage in `signoff`, the four-state reset check, the ECO's bench on the patched copy, the flow through placement, the floorplan check, a read of the later stages' and the ECO's scripts and an early sign-off run |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models (needs the `rumur` package, about ten minutes) |
 | `make platform` | the seven-metal platform, derived from the installed ASAP7 kit |
