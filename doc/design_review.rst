@@ -527,7 +527,11 @@ Its five findings are E1 to E5.
        integration notes (section Release 1.3) say what the check reads
        instead and why that is enough. A missing file fails the check.
      - ``make eco1-checks``, ``make eco1-check-views``
-     - RESULT_E1
+     - run 17: ``make eco1-checks`` 6 of 6 and ``make eco1-check-views`` 23
+       of 23 on the ECO's folder. On the folder without its final database
+       five of the six checks fail, and the stand-in tests of each check
+       (a broken chain, a doubled netlist, a wire in the notch, a missing
+       reset) fail
    * - E2
      - The frozen bench writes a random word to every read-only register
        and then requires ``MAX_LATENCY`` to be non-zero after a snapshot.
@@ -552,7 +556,11 @@ Its five findings are E1 to E5.
        the stage times say the run cannot end in time, it stops after both
        final databases and finishes later on the same build.
      - the release run's record of stage times and thread counts
-     - RESULT_E3
+     - run 18: the base's flow to GDS took 3 h 57 min beside run 17 (eight
+       threads a stage, twelve for the detailed routes), the ECO's stages
+       eight routing threads and four otherwise, the base's views four and
+       its ``--release`` run six jobs beside them. The run had not ended
+       when release 1.3 was submitted (README, section Open)
    * - E4
      - Every ECO route on this block so far stopped once or twice with
        DRT-1231 on a pin of a net that the ECO did not touch. A full
@@ -563,7 +571,11 @@ Its five findings are E1 to E5.
        with the markers listed if any are left, never routing the block
        again.
      - the ECO route's session log and report
-     - RESULT_E4
+     - run 17: the first session stopped with DRT-1231 on
+       ``u_reg_port.access_addr[0]``'s scan input, beside the new decode
+       cells; the second session, with that net (``_01841_``) also
+       stripped, routed 295 nets to 0 markers. Sign-off counts 489 nets
+       rerouted (the router moved neighbours too) and no start cell moved
    * - E5
      - A completion in the access cycle of a ``MAX_LATENCY`` write is not
        visible at the ports, so the bench alone cannot show that the

@@ -30,6 +30,36 @@ timing, the port budgets and the limits are those of 1.2. The change is made
 as an ECO on the signed-off database of release 1.2 (commit 68a6a48), whose
 RTL stays frozen.
 
+- **The ECO.** The patched RTL was synthesized with release 1.2's
+  settings. Only the 32 ``MAX_LATENCY`` registers have a different next
+  state; their new fan-in cones, 193 cells with the write's decode, took
+  free sites near their loads, 168 gates of the old logic were removed, no
+  other cell moved, and only the changed nets were routed again. The clock
+  tree, the scan chains and their order, the pins and the outline are
+  release 1.2's. The block has no spare cells, so the change uses every
+  layer.
+- **Views.** Release 1.3's LEF, Liberty models and SDC are in
+  ``views/eco1``. They differ from release 1.2's in the ``clk`` pin's
+  capacitance (18.81 against 18.80 fF) and in timing values; the LEF and
+  the ``shift`` SDC are unchanged. Scan patterns are generated from the
+  scan netlist written from the final database.
+
+Results
+-------
+
+Run 17, the ECO on release 1.2's final database in a development build
+(commit 0b3367f's ECO stages), ends its ``--record`` sign-off run on the
+configuration ``coquina_bse_eco1`` in SIGNOFF PASS with 30 checks passed
+(signoff 1.6d). Against release 1.2 (run 16): setup +15.2 ps at SS (the
+same), hold +10.4 ps at FF (+10.1), port registers 51.3 ps from the mean at
+SS (51.1), data slew 315.8 ps at SS against 320 (the same), power 142.77 mW
+at TT (the same), 57,693 standard cells (57,668). ``make eco1-checks``
+passes 6 of 6 and ``make eco1-check-views`` 23 of 23.
+
+The release run of 1.3 (run 18) is not finished, so this release is not
+yet released. Its open items are release 1.2's, and the release run's own
+(README, section Open).
+
 1.2
 ===
 

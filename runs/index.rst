@@ -265,6 +265,20 @@ records below give the cause and the fix of each run that decided something.
      - as run 15
      - 142.77 (sign-off run; 7.54 the clock network)
      - `Run 16 <run16_release.rst>`_
+   * - 17
+     - release 1.2's frozen RTL with the ECO's patch (``MAX_LATENCY`` cleared by a write)
+     - ECO on run 15's final database (the same as run 16's), GDS, views, ``--record`` sign-off run, SIGNOFF PASS
+     - +15.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0 (ECO route in two sessions, the first stopped by DRT-1231)
+     - 57,693 standard cells (193 added, 168 removed), 10,683 um2
+     - 5,771, unchanged
+     - as run 15 (clock tree untouched)
+     - as run 15
+     - 142.77 (sign-off run; 7.54 the clock network)
+     - `Run 17 <run17_eco1.rst>`_
 
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9

@@ -21,7 +21,24 @@ grey), no routing.
 
 ## Status
 
-**Release 1.2: signed off.** The release run (run 16, record
+**Release 1.3: ECO made and its record signed off; release run not
+finished.** Release 1.3 clears `MAX_LATENCY` on a register write. It is
+made as an ECO on release 1.2's final database (`eco/`, run 17, record
+`runs/run17_eco1.rst`), with the frozen RTL of release 1.2 patched in a
+copy, and has its own sign-off configuration, `coquina_bse_eco1`. Run 17
+(development build, commit 0b3367f's ECO stages) added the 193 cells of
+the 32 changed registers' new fan-in cones, removed 168 gates that nothing
+read any more, moved no start cell and routed the changed nets with every
+other wire kept. Its `--record` run ends in SIGNOFF PASS with 30 checks
+passed (frozen, equivalence with the patched synthesis, the bench on the
+final netlist and the goals `cells_moved` 0 and `cells_added` 193 among
+them; signoff 1.6d), `make eco1-checks` passes 6 of 6 and `make
+eco1-check-views` 23 of 23; its record is in `runs/signoff.csv`. The
+release run of release 1.3 (run 18, a fresh clone with an empty `build/`)
+had reached both final databases' stages when this was written; its
+verdicts are not in yet, so release 1.3 is not released (see Open).
+
+**Release 1.2 (commit 68a6a48): signed off.** The release run (run 16, record
 `runs/run16_release.rst`) took a fresh clone with an empty `build/` under
 /var/cache and built every stage, the views and both sign-off runs there:
 `make signoff SIGNOFF_ARGS='--record -j 12'` ends in SIGNOFF PASS with 29 checks passed (signoff 1.6d;
@@ -46,33 +63,37 @@ against 54.0 ps, power 142.77 mW against 142.79 mW at TT (clock network
 skew are not reached (see Open). Release 1.1 (commit a75a1e9, runs 12 and 13)
 was signed off the same way.
 
-| Target | Specification | Measured (run 16) | Source |
-|---|---|---|---|
-| Sustained update rate | at least 600 M updates/s | 600 M updates/s (offered load met, no backlog) | bench `test=workload` |
-| Snapshot complete after its tick | at most 1,024 cycles | 377 cycles | bench `test=workload` |
-| Largest lane split | stated in the specification (9:7) | 600 M updates/s, 371 cycles at 9:7 | bench `test=split` |
-| Function | every bench run passes | 16 of 16 items (12 runs) pass; gate-level 24 of 24 on the synthesized and final netlists | sign-off run |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off run, also in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | sign-off run |
-| Equivalence, RTL match, crossings | proved | equiv 6/6, rtl 6/6, crossings 7/7 pass | sign-off run |
-| Cells | about 47,000 | 48,417 synthesized; 57,668 standard cells in the final database, 5,771 of them hold cells (10.0%) | sign-off run, `hold_kinds.py` |
-| Outline | at most 71,442 um2 (bounding box) | 71,442 um2; the L has 50,022 um2, its core 47,577 um2 | sign-off run (goal passes), floorplan check |
-| Starting utilization | 52% | 51.8% of the L-shaped core | floorplan check |
-| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` SS +15.2 ps, TT +204.7 ps, FF +292.4 ps; `shift` +4.6 ns or more | sign-off run |
-| Hold, SS/TT/FF | 0 | +31.2 / +23.1 / +10.1 ps | sign-off run |
-| Detailed routing | no marker | 0 markers (route, ECO and second round); sign-off routing passes | flow, sign-off run |
-| DRC (kit deck), LVS | clean | pass, LVS 7/7 | sign-off run |
-| Clocks | built tree, sharp edges, port registers near the mean | clock-pin slew at most 47.7 ps at TT (limit 60); port registers within the limit at every corner (51.1 ps at SS, limit 55.6, aim 50) | sign-off run |
-| Electrical | Liberty and SDC limits, port buffers | data slew at most 315.8 ps at SS (limit 320), capacitance at most 13.45 fF (limit 23.04); every port buffered | sign-off run |
-| Power at 900 MHz (workload) | figure | 142.8 mW (TT, macros at their stated power; clock network 7.54 mW) | sign-off run |
-| Static IR drop | at most 2.5% | 1.11% VDD, 1.14% VSS, fed over the M7 pins | sign-off run |
-| SLVT share | at most 35% | 0.5% (317 of 57,668 cells) | `make checks` |
-| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 11.7% of the track length | `make checks` |
-| GDS layers | nothing above M7 | top metal M7 | `make checks` |
-| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 chains of 1,256 or 1,257 flops and one of 59, 646 lockup latches; shift simulation of the final netlist passes (1,273 bits a chain, 0 wrong) | `make checks` |
-| Hand-off views | Liberty no earlier than flat timing; views rebuilt and compared | each Liberty arc equal to flat timing at SS, TT and FF; `make check-views` 23 of 23; the committed LEF, Liberty and SDC equal the built ones (rebuilt 6 of 6) | `make check-views`, sign-off `rebuilt` |
+| Target | Specification | Release 1.2 (run 16) | Release 1.3, ECO (run 17) | Source |
+|---|---|---|---|---|
+| Sustained update rate | at least 600 M updates/s | 600 M updates/s (offered load met, no backlog) | 600 M updates/s | bench `test=workload` |
+| Snapshot complete after its tick | at most 1,024 cycles | 377 cycles | 377 cycles | bench `test=workload` |
+| Largest lane split | stated in the specification (9:7) | 600 M updates/s, 371 cycles at 9:7 | 600 M updates/s, 371 cycles at 9:7 | bench `test=split` |
+| Function | every bench run passes | 16 of 16 items (12 runs) pass; gate-level 24 of 24 on the synthesized and final netlists | 16 of 16 on the patched RTL, `regs` with the clear test (4 writes meeting a completion); gate-level 24 of 24 | sign-off run |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off run, also in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | 29 of 30, 20 of 20; the same survivor | sign-off run |
+| Equivalence, RTL match, crossings | proved | equiv 6/6, rtl 6/6, crossings 7/7 pass | equiv 6/6 (with the patched synthesis), rtl 6/6, crossings 7/7 | sign-off run |
+| ECO | no start cell moved; cells added within the changed cones | not applicable | 0 moved, 193 added (bound 193), 168 removed, 489 nets rerouted; frozen 7/7 | sign-off run (frozen, goals) |
+| Cells | about 47,000 | 48,417 synthesized; 57,668 standard cells in the final database, 5,771 of them hold cells (10.0%) | 48,644 synthesized; 57,693 standard cells, hold cells unchanged | sign-off run, `hold_kinds.py` |
+| Outline | at most 71,442 um2 (bounding box) | 71,442 um2; the L has 50,022 um2, its core 47,577 um2 | unchanged | sign-off run (goal passes), floorplan check |
+| Starting utilization | 52% | 51.8% of the L-shaped core | 51.8% (patched netlist) | floorplan check |
+| Setup, `func` and `shift`, SS/TT/FF | WNS 0 | `func` SS +15.2 ps, TT +204.7 ps, FF +292.4 ps; `shift` +4.6 ns or more | `func` +15.2 / +204.6 / +293.2 ps; `shift` +4.6 ns or more | sign-off run |
+| Hold, SS/TT/FF | 0 | +31.2 / +23.1 / +10.1 ps | +30.4 / +23.1 / +10.4 ps | sign-off run |
+| Detailed routing | no marker | 0 markers (route, ECO and second round); sign-off routing passes | 0 markers (ECO route in two sessions) | flow, sign-off run |
+| DRC (kit deck), LVS | clean | pass, LVS 7/7 | pass, LVS 7/7 | sign-off run |
+| Clocks | built tree, sharp edges, port registers near the mean | clock-pin slew at most 47.7 ps at TT (limit 60); port registers within the limit at every corner (51.1 ps at SS, limit 55.6, aim 50) | 47.7 ps; 51.3 ps at SS | sign-off run |
+| Electrical | Liberty and SDC limits, port buffers | data slew at most 315.8 ps at SS (limit 320), capacitance at most 13.45 fF (limit 23.04); every port buffered | 315.8 ps (4.2 ps of margin), 13.45 fF; every port buffered | sign-off run |
+| Power at 900 MHz (workload) | figure | 142.8 mW (TT, macros at their stated power; clock network 7.54 mW) | 142.8 mW (clock network 7.54 mW) | sign-off run |
+| Static IR drop | at most 2.5% | 1.11% VDD, 1.14% VSS, fed over the M7 pins | 1.11% VDD, 1.14% VSS | sign-off run |
+| SLVT share | at most 35% | 0.5% (317 of 57,668 cells) | 0.5% (317 of 57,693) | `make checks`, `make eco1-checks` |
+| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 11.7% of the track length | 14.3% and 11.7% | `make checks`, `make eco1-checks` |
+| GDS layers | nothing above M7 | top metal M7 | top metal M7 | `make checks`, `make eco1-checks` |
+| Scan | 12 chains, chain 11 on `reg_clk` alone | 11 chains of 1,256 or 1,257 flops and one of 59, 646 lockup latches; shift simulation of the final netlist passes (1,273 bits a chain, 0 wrong) | the same chains; shift simulation of the ECO's final netlist passes (0 wrong) | `make checks`, `make eco1-checks` |
+| Hand-off views | Liberty no earlier than flat timing; views rebuilt and compared | each Liberty arc equal to flat timing at SS, TT and FF; `make check-views` 23 of 23; the committed LEF, Liberty and SDC equal the built ones (rebuilt 6 of 6) | `make eco1-check-views` 23 of 23; `views/eco1` equal the built ones (rebuilt 6 of 6) | `make check-views`, `make eco1-check-views`, sign-off `rebuilt` |
 
-The figures come from run 16: the flow and configuration of commit a3f36fa
+Release 1.3's figures come from run 17: the ECO stages of commit 0b3367f on
+the final database of release 1.2 (run 15's build), its `--record` sign-off
+run and `make eco1-checks` and `make eco1-check-views` on its folder.
+Release 1.2's figures come from run 16: the flow and configuration of commit a3f36fa
 (frozen RTL of e132dbb), the whole sign-off runs on its GDS (signoff 1.6d;
 the main figures are in `runs/signoff.csv`) and `make checks` and
 `make check-views` on its final database. The block keeps +15.2 ps of setup
@@ -93,6 +114,15 @@ review or a failing test, recorded under `runs/`.
 
 ## Closed
 
+- Release 1.3's change as an ECO (`eco/`): the RTL, bench and model
+  patches, applied by make to a copy; synthesis of the patched RTL with
+  the base's settings; the registers whose next state differs, by ABC's
+  equivalence check of the two netlists with their registers cut (the 32
+  `MAX_LATENCY` registers); their new fan-in cones copied into release
+  1.2's final database and the dead gates removed; an incremental route
+  with a new session after each DRT-1231; the ECO's own configuration with
+  a `[frozen]` table and goals. Run 17's `--record` run ends in SIGNOFF
+  PASS, and the views of release 1.3 are in `views/eco1`.
 - Specification, interface, integration notes, review table and release
   notes in `doc/`, with the second review's cases R11 and R12, each covered
   by a bench run.
@@ -132,6 +162,16 @@ review or a failing test, recorded under `runs/`.
 
 ## Open
 
+- Release 1.3's release run (run 18) on a fresh clone of the release
+  candidate has not ended: its base flow took 3 h 57 min to GDS beside
+  run 17, and the ECO's stages and both `--release` sign-off runs followed.
+  In that clone the base's tree stage created 24 of its repair buffers
+  (`wire11530` to `wire11551`) in another order than runs 15 and 16 did,
+  with the same cells, places and nets; the detailed route then differed,
+  the base's ECO route stopped three times with DRT-1231 where run 16's
+  stopped twice, and the final DEF is not run 16's. So release 1.2's
+  figures cannot be shown equal to run 16's in this run; whether they stay
+  within the record is for its `--release` run to show.
 - Hold cells: 10.0% of the standard cells (5,771 of 57,668; release 1.1
   13.4%), against an aim of about 5%. 5,173 serve functional paths (3,301
   in front of logic, 1,171 at `D` pins, 707 at macro pins) and 598 scan
