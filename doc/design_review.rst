@@ -556,11 +556,12 @@ Its five findings are E1 to E5.
        the stage times say the run cannot end in time, it stops after both
        final databases and finishes later on the same build.
      - the release run's record of stage times and thread counts
-     - run 18: the base's flow to GDS took 3 h 57 min beside run 17 (eight
-       threads a stage, twelve for the detailed routes), the ECO's stages
-       eight routing threads and four otherwise, the base's views four and
-       its ``--release`` run six jobs beside them. The run had not ended
-       when release 1.3 was submitted (README, section Open)
+     - run 18: the base's flow to GDS took 4 h 5 min beside run 17 (eight
+       threads a stage, twelve for the detailed routes); the ECO's stages
+       took 41 min (eight routing threads, four otherwise) beside the
+       base's views (four threads a session) and its ``--release`` run (six
+       jobs). Both ``--release`` runs failed the rebuilt check, since the
+       base in the clone was not run 16's database (run 18's record)
    * - E4
      - Every ECO route on this block so far stopped once or twice with
        DRT-1231 on a pin of a net that the ECO did not touch. A full

@@ -56,9 +56,13 @@ SS (51.1), data slew 315.8 ps at SS against 320 (the same), power 142.77 mW
 at TT (the same), 57,693 standard cells (57,668). ``make eco1-checks``
 passes 6 of 6 and ``make eco1-check-views`` 23 of 23.
 
-The release run of 1.3 (run 18) is not finished, so this release is not
-yet released. Its open items are release 1.2's, and the release run's own
-(README, section Open).
+The release run of 1.3 (run 18, a fresh clone with an empty build) failed
+the rebuilt check at both levels: the base built in that clone is not run
+16's database, since its tree stage created 24 repair buffers in another
+order, and the views built from it differ from the committed ones. The
+base's ``--release`` run passed every other check, its record comparison
+17 of 17 among them. Release 1.3 is therefore not released; its open items
+are release 1.2's and this one (README, section Open).
 
 1.2
 ===

@@ -34,9 +34,12 @@ passed (frozen, equivalence with the patched synthesis, the bench on the
 final netlist and the goals `cells_moved` 0 and `cells_added` 193 among
 them; signoff 1.6d), `make eco1-checks` passes 6 of 6 and `make
 eco1-check-views` 23 of 23; its record is in `runs/signoff.csv`. The
-release run of release 1.3 (run 18, a fresh clone with an empty `build/`)
-had reached both final databases' stages when this was written; its
-verdicts are not in yet, so release 1.3 is not released (see Open).
+release run of release 1.3 (run 18, record `runs/run18_release.rst`, a
+fresh clone with an empty `build/`) failed: both `--release` runs fail the
+rebuilt check, because the base built in that clone is not run 16's
+database (see Open); the base's run passes the other 29 checks, its record
+comparison 17 of 17 among them. Release 1.3 is therefore not released, and
+`signoff/pending` lists the two rebuilt items.
 
 **Release 1.2 (commit 68a6a48): signed off.** The release run (run 16, record
 `runs/run16_release.rst`) took a fresh clone with an empty `build/` under
@@ -162,16 +165,18 @@ review or a failing test, recorded under `runs/`.
 
 ## Open
 
-- Release 1.3's release run (run 18) on a fresh clone of the release
-  candidate has not ended: its base flow took 3 h 57 min to GDS beside
-  run 17, and the ECO's stages and both `--release` sign-off runs followed.
-  In that clone the base's tree stage created 24 of its repair buffers
-  (`wire11530` to `wire11551`) in another order than runs 15 and 16 did,
-  with the same cells, places and nets; the detailed route then differed,
-  the base's ECO route stopped three times with DRT-1231 where run 16's
-  stopped twice, and the final DEF is not run 16's. So release 1.2's
-  figures cannot be shown equal to run 16's in this run; whether they stay
-  within the record is for its `--release` run to show.
+- Release 1.3's release run (run 18) failed the rebuilt check at both
+  levels. In its fresh clone the base's tree stage created 24 of its repair
+  buffers (`wire11530` to `wire11551` and two `load_slew` buffers) in
+  another order than runs 15 and 16 did, with the same cells, places and
+  nets; the detailed route then differed (the base's ECO route stopped
+  three times with DRT-1231 where run 16's stopped twice), and so did the
+  views built from it (the `clk` pin's capacitance 18.27 fF at SS against
+  the committed 18.80 fF). The inputs and thread counts were run 16's; the
+  machine was shared with run 17. The next release run is to be made with
+  nothing else on the machine; if the order still departs, the tree stage
+  is a fault of the frozen flow for a release of its own. Both rebuilt
+  items stand in `signoff/pending`.
 - Hold cells: 10.0% of the standard cells (5,771 of 57,668; release 1.1
   13.4%), against an aim of about 5%. 5,173 serve functional paths (3,301
   in front of logic, 1,171 at `D` pins, 707 at macro pins) and 598 scan
