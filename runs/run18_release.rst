@@ -130,7 +130,8 @@ FF (+15.2 / +204.7 / +292.4), hold +29.4 / +23.0 / +11.1 ps (+31.2 / +23.1 /
 49.6 ps at TT (47.7), data slew 314.9 ps at SS on ``place9835/A`` (315.8),
 power 142.77 mW (142.77), IR drop 1.14% (1.14%), wire 659,271 um (659,368).
 ``make signoff-base`` stops at the failed run, so ``make checks`` and
-``make check-views`` were started by hand on the same build after it.
+``make check-views`` were started by hand on the same build after it: 6 of
+6 and 23 of 23 (its self-tests fail on corrupted views, as they must).
 
 The ECO's ``--release`` run, started beside it, failed the same check at
 once for the same cause (``views/eco1`` are run 17's, built on run 15's
