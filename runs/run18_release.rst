@@ -99,8 +99,12 @@ times with DRT-1231 (on ``record_q[250]``'s scan input in the lane pipe,
 ``result_record_q[250]``'s scan enable and a copy-queue entry's scan
 enable) where run 16's stopped twice, and the final DEF is not run 16's.
 The thread counts were those of run 16, and the machine was shared with
-run 17 and its sign-off run; whether the load changes that order was not
-tested. So release 1.2's figures are shown within
+run 17 and its sign-off run. A third run of the tree stage alone, on run
+15's placement and with the release run's sign-off on the machine, gave a
+third order of the same 24 buffers (the DEF of its ``4_cts.odb`` differs
+from run 15's and from run 18's in those supply-net lists only), so the
+order does not repeat from run to run here. Which difference in the tree
+stage's database changed the detailed route was not traced. So release 1.2's figures are shown within
 the record of run 16 by the ``--release`` run, not equal to it. The ECO,
 on this base, removed the same 168 gates and added the same 193 cells as
 run 17, and its route needed one session.

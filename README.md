@@ -173,9 +173,11 @@ review or a failing test, recorded under `runs/`.
   three times with DRT-1231 where run 16's stopped twice), and so did the
   views built from it (the `clk` pin's capacitance 18.27 fF at SS against
   the committed 18.80 fF). The inputs and thread counts were run 16's; the
-  machine was shared with run 17. The next release run is to be made with
-  nothing else on the machine; if the order still departs, the tree stage
-  is a fault of the frozen flow for a release of its own. Both rebuilt
+  machine was shared with run 17. A third run of the tree stage on run 15's
+  placement gave a third order, so the order does not repeat from run to
+  run under load. The next release run is to be made with nothing else on
+  the machine; if the order still departs, the tree stage is a fault of
+  the frozen flow for a release of its own. Both rebuilt
   items stand in `signoff/pending`.
 - Hold cells: 10.0% of the standard cells (5,771 of 57,668; release 1.1
   13.4%), against an aim of about 5%. 5,173 serve functional paths (3,301
