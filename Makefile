@@ -105,6 +105,17 @@ views-commit:
 check-views:
 	$(VIEW_PYTHON) tests/check_views.py --views $(VIEW_OUT) --config flow/config.mk $(VIEW_CHECK_ARGS)
 
+# Each stage database of the build against the fingerprints of the release's build, which
+# tests/check_rebuild.sh --write made from release 1.2's and release 1.3's development
+# builds: the first file that differs names the stage where a rebuild left the release.
+# Each first fails once on a copy of its list with one hash changed.
+.PHONY: check-rebuild-base check-rebuild-eco1
+check-rebuild-base:
+	bash tests/check_rebuild.sh --self-test flow/rebuild_release12.sha256
+
+check-rebuild-eco1:
+	bash tests/check_rebuild.sh --self-test eco/rebuild_release13_eco1.sha256
+
 # floorplan and clock-tree pictures of the final database (runs/layout.png is one)
 .PHONY: pictures
 pictures: flow-final
@@ -131,7 +142,7 @@ signoff: flow-final
 	mkdir -p $(SIGNOFF_LOGS)
 	{ $(MAKE) -j1 signoff-base > $(SIGNOFF_LOGS)/base.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/base.rc; } & \
 	$(MAKE) -j1 signoff-eco1 > $(SIGNOFF_LOGS)/eco1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/eco1.rc; wait
-	grep -h 'SIGNOFF \|checks: \|check_views\|views:.*failed' $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco1.log || true
+	grep -h 'SIGNOFF \|checks: \|check_views\|check_rebuild\|views:.*failed' $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco1.log || true
 	echo "signoff: base $$(cat $(SIGNOFF_LOGS)/base.rc), eco1 $$(cat $(SIGNOFF_LOGS)/eco1.rc)"
 	test "$$(cat $(SIGNOFF_LOGS)/base.rc)" = 0 && test "$$(cat $(SIGNOFF_LOGS)/eco1.rc)" = 0
 
@@ -140,6 +151,7 @@ signoff-base: flow-final views
 	$(VIEW_MANIFEST)
 	$(MAKE) checks
 	$(MAKE) check-views
+	$(MAKE) check-rebuild-base
 
 signoff-eco1: VIEW_OUT = $(ECO1_VIEW_OUT)
 signoff-eco1: VIEW_RESULTS = $(ECO1_CHECK_RESULTS)
@@ -153,6 +165,7 @@ signoff-eco1: eco1-final
 	$(VIEW_MANIFEST)
 	$(MAKE) eco1-checks
 	$(MAKE) eco1-check-views
+	$(MAKE) check-rebuild-eco1
 
 clean:
 	rm -rf build/*
