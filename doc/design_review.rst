@@ -556,12 +556,15 @@ Its five findings are E1 to E5.
        the stage times say the run cannot end in time, it stops after both
        final databases and finishes later on the same build.
      - the release run's record of stage times and thread counts
-     - run 18: the base's flow to GDS took 4 h 5 min beside run 17 (eight
-       threads a stage, twelve for the detailed routes); the ECO's stages
-       took 41 min (eight routing threads, four otherwise) beside the
-       base's views (four threads a session) and its ``--release`` run (six
-       jobs). Both ``--release`` runs failed the rebuilt check, since the
-       base in the clone was not run 16's database (run 18's record)
+     - run 19: the base's flow to GDS took 2 h 54 min with the machine to
+       itself through the tree stage (eight threads a stage, twelve for
+       the detailed routes); the ECO's stages took 60 min (eight routing
+       threads, four otherwise) beside the base's views (four threads a
+       session) and its ``--release`` run (six jobs), at most fourteen
+       threads at once; both ``--release`` runs end in SIGNOFF PASS, and
+       the whole run took 5 h 31 min, from 11:31 to 17:02, within the session. Run 18, beside run
+       17, took 4 h 5 min to the base's GDS and failed the rebuilt check
+       (run 18's and run 19's records)
    * - E4
      - Every ECO route on this block so far stopped once or twice with
        DRT-1231 on a pin of a net that the ECO did not touch. A full

@@ -56,13 +56,18 @@ SS (51.1), data slew 315.8 ps at SS against 320 (the same), power 142.77 mW
 at TT (the same), 57,693 standard cells (57,668). ``make eco1-checks``
 passes 6 of 6 and ``make eco1-check-views`` 23 of 23.
 
-The release run of 1.3 (run 18, a fresh clone with an empty build) failed
-the rebuilt check at both levels: the base built in that clone is not run
-16's database, since its tree stage created 24 repair buffers in another
-order, and the views built from it differ from the committed ones. The
-base's ``--release`` run passed every other check, its record comparison
-17 of 17 among them. Release 1.3 is therefore not released; its open items
-are release 1.2's and this one (README, section Open).
+The release run of 1.3 (run 19, commit ba9a28c, a fresh clone with an empty
+build) rebuilt release 1.2's databases and the ECO's byte for byte and ends
+both ``--release`` runs in SIGNOFF PASS: ``coquina_bse`` with 30 checks
+passed (record 17 of 17) and ``coquina_bse_eco1`` with 31 passed
+(record 17 of 17, frozen 7 of 7). ``make checks``, ``make check-views``,
+``make eco1-checks`` and ``make eco1-check-views`` pass on the two final
+databases. An earlier release run (run 18) failed the rebuilt check: its
+base's tree stage ran beside other runs and gave another database. The
+frozen tree stage orders a removal by object handles, that is by memory
+address, so it repeats release 1.2 only with the machine to itself; a new
+check, ``make check-rebuild-base``, compares each stage's database with
+release 1.2's and names the first that differs.
 
 1.2
 ===

@@ -279,6 +279,34 @@ records below give the cause and the fix of each run that decided something.
      - as run 15
      - 142.77 (sign-off run; 7.54 the clock network)
      - `Run 17 <run17_eco1.rst>`_
+   * - 18
+     - as run 16 (base) and run 17 (ECO), built from an empty build of a fresh clone beside run 17
+     - GDS of both levels, views, ``--release`` sign-off runs: SIGNOFF FAIL both (rebuilt); the tree stage gave another database
+     - +15.4 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0 (the base's ECO route in four sessions)
+     - 57,674 standard cells, 10,682 um2
+     - not counted
+     - not measured
+     - not measured
+     - 142.77 (sign-off run; 7.54 the clock network)
+     - `Run 18 <run18_release.rst>`_
+   * - 19
+     - as run 18, with the machine to itself through the tree stage
+     - GDS of both levels, views, ``--release`` sign-off runs: SIGNOFF PASS both; every stage database equal to runs 15 and 17
+     - +15.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +10.1 (sign-off, FF); ECO +10.4
+     - 0
+     - 0 (the base's ECO route in three sessions, the ECO's in two)
+     - 57,668 standard cells, 10,681 um2; ECO 57,693
+     - 5,771, 10.0%
+     - as run 15 (the same final database)
+     - as run 15
+     - 142.77 (sign-off run; 7.54 the clock network)
+     - `Run 19 <run19_release.rst>`_
 
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9

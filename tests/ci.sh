@@ -26,8 +26,9 @@ step platform make platform
 # The flow through placement takes eight threads and about a quarter of an hour, so its
 # steps run in a group of their own beside the function checks, which share the other
 # cores; the group's output follows theirs. The stages after placement take well over an
-# hour, so their scripts are only read here, which keeps the whole run near twenty
-# minutes.
+# hour, so their scripts are only read here. Before the two groups ran side by side, the
+# whole run took 2,437 s in CI; side by side on three cores of the development machine,
+# beside a flow run, it took 3,221 s.
 cores=$(nproc 2>/dev/null || echo 1)
 jobs=$(( cores > 9 ? cores - 8 : 1 ))
 mkdir -p build

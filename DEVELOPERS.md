@@ -43,9 +43,10 @@ reverse order of removal, and `global_connect` and the later stages visit instan
 order: the cells, places and nets are the same, but the supply nets' lists and the
 router's result are not. On a machine with nothing else running the stage gave release
 1.2's database byte for byte, in the development build and in a fresh clone elsewhere on
-disk; with other runs on the machine it gave two other orders (run 18's record). The
-scripts are frozen with release 1.2, so sorting by net name waits for a release that may
-change the base's databases. Until then:
+disk (runs 15, 16 and 19); with other runs on the machine it gave two other orders
+(run 18's record; run 19's record gives the cause). The
+scripts are frozen with release 1.2, so sorting by net name (not tried) waits for a release
+that may change the base's databases. Until then:
 
 - a release run keeps the machine to itself until the base's tree stage has ended;
 - `make check-rebuild-base` and `make check-rebuild-eco1` (also run at the end of each

@@ -21,25 +21,28 @@ grey), no routing.
 
 ## Status
 
-**Release 1.3: ECO made and its record signed off; release run not
-finished.** Release 1.3 clears `MAX_LATENCY` on a register write. It is
-made as an ECO on release 1.2's final database (`eco/`, run 17, record
-`runs/run17_eco1.rst`), with the frozen RTL of release 1.2 patched in a
-copy, and has its own sign-off configuration, `coquina_bse_eco1`. Run 17
-(development build, commit 0b3367f's ECO stages) added the 193 cells of
-the 32 changed registers' new fan-in cones, removed 168 gates that nothing
-read any more, moved no start cell and routed the changed nets with every
-other wire kept. Its `--record` run ends in SIGNOFF PASS with 30 checks
-passed (frozen, equivalence with the patched synthesis, the bench on the
-final netlist and the goals `cells_moved` 0 and `cells_added` 193 among
-them; signoff 1.6d), `make eco1-checks` passes 6 of 6 and `make
-eco1-check-views` 23 of 23; its record is in `runs/signoff.csv`. The
-release run of release 1.3 (run 18, record `runs/run18_release.rst`, a
-fresh clone with an empty `build/`) failed: both `--release` runs fail the
-rebuilt check, because the base built in that clone is not run 16's
-database (see Open); the base's run passes the other 29 checks, its record
-comparison 17 of 17 among them. Release 1.3 is therefore not released, and
-`signoff/pending` lists the two rebuilt items.
+**Release 1.3 (commit ba9a28c): signed off.** Release 1.3 clears
+`MAX_LATENCY` on a register write. It is made as an ECO on release 1.2's
+final database (`eco/`, run 17, record `runs/run17_eco1.rst`), with the
+frozen RTL of release 1.2 patched in a copy, and has its own sign-off
+configuration, `coquina_bse_eco1`. The ECO adds the 193 cells of the 32
+changed registers' new fan-in cones, removes 168 gates that nothing read
+any more, moves no start cell and routes the changed nets with every other
+wire kept. Run 17's `--record` run on a development build ends in SIGNOFF
+PASS with 30 checks passed (its record is in `runs/signoff.csv`). The
+release run (run 19, record `runs/run19_release.rst`) took a fresh clone
+with an empty `build/`, built the base to GDS with nothing else on the
+machine until its tree stage had ended, and ran `make signoff
+SIGNOFF_ARGS='--release -j 6'` at commit ba9a28c: both `--release` runs end
+in SIGNOFF PASS (`coquina_bse` 30 passed, record 17 of 17; `coquina_bse_eco1`
+31 passed, record 17 of 17, frozen 7 of 7), `make checks` 6 of 6
+and `make check-views` 23 of 23 on the base, `make eco1-checks` 6 of 6 and
+`make eco1-check-views` 23 of 23 on the ECO, and every stage database of
+both levels equals release 1.2's and run 17's byte for byte (`make
+check-rebuild-base`, `make check-rebuild-eco1`). signoff 1.6d. The first
+release run (run 18, `runs/run18_release.rst`) failed the rebuilt check,
+because its tree stage, sharing the machine with other runs, gave another
+database (see Open).
 
 **Release 1.2 (commit 68a6a48): signed off.** The release run (run 16, record
 `runs/run16_release.rst`) took a fresh clone with an empty `build/` under
@@ -95,7 +98,9 @@ was signed off the same way.
 
 Release 1.3's figures come from run 17: the ECO stages of commit 0b3367f on
 the final database of release 1.2 (run 15's build), its `--record` sign-off
-run and `make eco1-checks` and `make eco1-check-views` on its folder.
+run and `make eco1-checks` and `make eco1-check-views` on its folder. Run 19,
+the release run of commit ba9a28c, rebuilt both levels' databases byte for
+byte and repeated these figures (its record).
 Release 1.2's figures come from run 16: the flow and configuration of commit a3f36fa
 (frozen RTL of e132dbb), the whole sign-off runs on its GDS (signoff 1.6d;
 the main figures are in `runs/signoff.csv`) and `make checks` and
@@ -165,20 +170,24 @@ review or a failing test, recorded under `runs/`.
 
 ## Open
 
-- Release 1.3's release run (run 18) failed the rebuilt check at both
-  levels. In its fresh clone the base's tree stage created 24 of its repair
-  buffers (`wire11530` to `wire11551` and two `load_slew` buffers) in
-  another order than runs 15 and 16 did, with the same cells, places and
-  nets; the detailed route then differed (the base's ECO route stopped
-  three times with DRT-1231 where run 16's stopped twice), and so did the
-  views built from it (the `clk` pin's capacitance 18.27 fF at SS against
-  the committed 18.80 fF). The inputs and thread counts were run 16's; the
-  machine was shared with run 17. A third run of the tree stage on run 15's
-  placement gave a third order, so the order does not repeat from run to
-  run under load. The next release run is to be made with nothing else on
-  the machine; if the order still departs, the tree stage is a fault of
-  the frozen flow for a release of its own. Both rebuilt
-  items stand in `signoff/pending`.
+- The frozen tree stage repeats only on an otherwise idle machine.
+  `flow/scripts/scan_restitch.tcl` removes the first stitch's dead buffers
+  in the order of `lsort` over object handles, whose text is a memory
+  address; that order decides the database ids of the buffers that
+  `repair_design` adds next, and the later stages read instances in id
+  order (run 18's global route already differed).
+  Run 18, beside other runs, gave another database (its rebuilt check
+  failed); runs 15, 16 and 19 and a rerun of the stage alone gave release
+  1.2's. Sorting by net name (not tried) would change the base's
+  databases, so it waits for a release that may; until then a release run
+  keeps the machine to itself through the tree stage, and `make
+  check-rebuild-base` names the first stage that leaves the release
+  (DEVELOPERS.md, section Repeating the frozen flow).
+- CI took 2,437 s at the last landing, against an aim of about 20
+  minutes. The flow through placement now runs beside the function checks,
+  which take the cores left over; a test of the script on three cores of
+  the development machine passed its 10 steps in 3,221 s. Its time in CI
+  is not yet known.
 - Hold cells: 10.0% of the standard cells (5,771 of 57,668; release 1.1
   13.4%), against an aim of about 5%. 5,173 serve functional paths (3,301
   in front of logic, 1,171 at `D` pins, 707 at macro pins) and 598 scan
@@ -218,6 +227,7 @@ review or a failing test, recorded under `runs/`.
 | `make views`, `make check-views` | the hand-off views of the final database with their manifest, and their own checks |
 | `make pictures` | the floorplan and clock-tree pictures of the final database |
 | `make checks` | the project's own checks on the final database: SLVT share, GDS layers, strap share, scan shift, four-state reset, floorplan |
+| `make check-rebuild-base`, `make check-rebuild-eco1` | each stage database of the build against release 1.2's and release 1.3's fingerprints; names the first stage that differs |
 
 `build/` holds everything generated and may be a link to another disk.
 
