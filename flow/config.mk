@@ -74,5 +74,6 @@ export COPY_ENTRY0_LEVELS = 1
 # registers) on the signal layers: in run 7, 64k of the clock nets' 74k guides lay on M1 to M3.
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
 export SKIP_REPORT_METRICS = 1

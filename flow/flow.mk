@@ -70,7 +70,7 @@ FLOW_FLOORPLAN_INPUTS := \
 FLOW_PLACE_INPUTS := $(wildcard $(FLOW_SCRIPTS)/place*.tcl) $(FLOW_SCRIPTS)/post_global_place.tcl \
   $(FLOW_SCRIPTS)/spares.tcl $(FLOW_ROOT)/flow/spare_map.txt $(FLOW_SCRIPTS)/scan_stitch.tcl
 FLOW_CTS_INPUTS := $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/scan_restitch.tcl
-FLOW_ROUTE_INPUTS := $(FLOW_SCRIPTS)/post_grt.tcl
+FLOW_ROUTE_INPUTS := $(FLOW_SCRIPTS)/pre_grt.tcl $(FLOW_SCRIPTS)/post_grt.tcl
 
 # Each stage has a key: the hash of its own inputs and of the previous stage's key. A key
 # file is written only when its content changes, and it takes the date of the stage's

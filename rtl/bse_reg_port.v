@@ -76,12 +76,12 @@ module bse_reg_port (
     end
   end
 
+  // The request fields have no reset. The clk side may capture them for up to
+  // three clk edges after the request level falls, so a register reset must
+  // not change them; they change only at a take, from an idle handshake.
+
   always @(posedge reg_clk) begin
-    if (reg_reset) begin
-      request_write_q <= 1'b0;
-      request_addr_q <= 12'd0;
-      request_wdata_q <= 32'd0;
-    end else if (take) begin
+    if (take) begin
       request_write_q <= reg_write;
       request_addr_q <= reg_addr;
       request_wdata_q <= reg_wdata;
@@ -91,8 +91,8 @@ module bse_reg_port (
   // acknowledge
   // The response is captured on the first sample of the acknowledge level and
   // given only after three more samples still show the level high. A main
-  // reset clears the holding register and the level together, so a capture
-  // that raced the clear is discarded and the request is served again.
+  // reset clears the level, so a capture made as the level fell is discarded
+  // and the request is served again.
 
   wire ack_waiting = request_q & ~ack_q & ack_seen & ~main_reset_seen;
   wire response_capture = ack_waiting & (confirm_count_q == 2'd0);
@@ -158,10 +158,12 @@ module bse_reg_port (
 
   // response, held one cycle before the level rises
 
+  // The response has no reset, for the same reason: the reg_clk side may
+  // capture it until its copy of the acknowledge level or of the main reset
+  // shows the change, so a main reset must not change it.
+
   always @(posedge clk) begin
-    if (reset) begin
-      response_q <= 32'd0;
-    end else if (access_valid_q) begin
+    if (access_valid_q) begin
       response_q <= access_write_q ? 32'd0 : access_rdata;
     end
   end

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 94000
+cells = 47000
 
 [limits]
 ir_drop_pct = 2.5
