@@ -121,18 +121,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# the incremental global route takes a net again when its pins change, so each trunk net
-# given the rule has one load pin taken off and put back, and gets guides for its width
-foreach row $trunk_nets {
-  set net [$block findNet [lindex $row 0]]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $net
-      break
-    }
-  }
-}
 
 # data slew and capacitance
 # The routed long nets across the snapshot strip break the 320 ps slew limit at SS (run 9:
@@ -181,6 +169,24 @@ foreach inst $held {
 }
 check_placement -verbose
 eco_log $report "cells added $added, resized $resized"
+
+# the incremental global route takes a net again when its pins change, so each trunk net
+# given the rule has one load pin taken off and put back, and gets guides for its width.
+# This comes after the repairs, since the reconnect drops the net's extracted parasitics
+# and the repairs would see the trunk nets without wire.
+foreach row $trunk_nets {
+  set net [$block findNet [lindex $row 0]]
+  if { $net == "NULL" } {
+    error "ECO: clock trunk net [lindex $row 0] is gone after the repairs"
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 
 # every net whose pins changed loses its wires and is routed again
 set after [net_signatures $block]
