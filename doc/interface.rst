@@ -220,6 +220,11 @@ consecutive cycles, from the first record beat of the snapshot to its last
 beat. Between the header beat and the first record beat there can be cycles
 without a beat.
 
+A drain offers its header beat from the second cycle after the last of
+these: the cycle in which its snapshot completes, the access cycle of the
+write that sets drain enable, and the cycle in which the previous
+snapshot's last beat is taken.
+
 The accepted tick that closes epoch S opens snapshot S. Snapshot S holds
 every instrument that received at least one update (not dropped) belonging
 to epoch S, with its record after all updates of epochs up to S and none of
@@ -296,10 +301,14 @@ Handshake
 The port samples ``reg_write``, ``reg_addr`` and ``reg_wdata`` only at the
 rising edge that takes the request, and serves the request with those
 values, also when a main reset makes it serve the request again. Outside
-resets, a request is taken at the first rising edge that samples ``reg_req``
-high, or at the third rising edge after the one that samples the previous
-``reg_ack`` high if that comes later. From the cycle after the take the
-requester may change the three fields. While a reset is in progress the
+resets, and with ``clk`` running at its ``func`` period since the previous
+``reg_ack``, a request is taken at the first rising edge that samples
+``reg_req`` high, or at the third rising edge after the one that samples the
+previous ``reg_ack`` high if that comes later. From the cycle after the take
+the requester may change the three fields. While ``clk`` is stopped or
+slower, the take waits until the handshake has returned to idle, so a
+requester that may stop or slow ``clk`` keeps the three fields stable until
+``reg_ack``. While a reset is in progress the
 take edge cannot be told at the port, so a request raised then keeps its
 fields stable until ``reg_ack``.
 
@@ -544,7 +553,8 @@ What each port shows
        of reset if the handshake is idle, else once it has returned to idle.
        After a main reset, a request is taken once the copy has cleared
    * - ``reg_rdata``
-     - 0 after a register reset. No meaning without ``reg_ack``
+     - 0 from the second cycle of the register reset. In a main reset
+       alone it carries no meaning without ``reg_ack``
      - valid with ``reg_ack``
    * - ``scan_out``
      - low

@@ -1234,8 +1234,10 @@ records. With ``snap_ready`` high it drains in about 4\ *n* + 5 cycles,
 counting the four cycles between the first read and the first record beat.
 A full snapshot is therefore drained about 1,550 cycles after its tick. Its
 set is needed again at the second accepted tick after its own, at least
-4,096 cycles after it, so the stream can be held off for about 2,500 cycles
-per full snapshot before a tick is dropped.
+4,096 cycles after it, so, before a tick is dropped, one full snapshot can
+be held off for about 2,500 cycles while the snapshots around it drain at
+once, and about 1,000 cycles per snapshot while full snapshots follow every
+2,048 cycles.
 
 Strap shares
 ------------
