@@ -592,10 +592,12 @@ request raised while the handshake is not idle waits and is taken later.
    * - taken
      - served after the main reset ends and acknowledged once. A write takes
        effect after the reset, and a read returns a value from after it
-     - dropped without ``reg_ack``. The ``clk`` side may still serve it, so a
-       write may or may not take effect
+     - dropped without ``reg_ack``. The ``clk`` side may still serve it,
+       with the fields that were taken, so a write may or may not take
+       effect
      - dropped without ``reg_ack``. A write that the ``clk`` side serves
-       after the main reset takes effect. If ``reg_req`` is held, the
+       after the main reset, with the fields that were taken, takes effect.
+       If ``reg_req`` is held, the
        request is acknowledged exactly once after both resets
    * - served
      - acknowledged once, never with a cleared value. Either the

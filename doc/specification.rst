@@ -120,13 +120,13 @@ The main reset (``rst_n``) clears the epoch counter, the epoch table (every
 entry clean), the lane pipelines, windows and copy queues, the snapshot
 state (no snapshot open, both sets empty, set A filling first), the drain,
 the control register, every counter, ``MAX_LATENCY`` and the ``clk`` side of
-the register handshake. The book macros are not cleared by the reset itself. When the
+the register handshake but its response register. The book macros are not cleared by the reset itself. When the
 main domain leaves reset, each lane writes the empty record to all 128
 addresses of its macros, one per cycle, before its ready can rise.
 
 The register reset (``reg_rst_n``) clears only the ``reg_clk`` side of the
-register port. The control register, the counters and all state in ``clk``
-are kept.
+register port, but not its request fields. The control register, the
+counters and all state in ``clk`` are kept.
 
 The ``reg_clk`` side also holds a two-flop synchronized copy of the main
 domain's reset. While that copy is set the port takes no new request and
@@ -597,15 +597,24 @@ on the first sample of that level and gives ``reg_ack`` only after three
 further samples still show it high. The level falls when the ``clk`` side
 sees the request level fall, which completes the four-phase handshake.
 
-The three extra samples cover a main reset that clears the response and the
-acknowledge level in the same ``clk`` cycle, just after the first
-synchronizer flop has taken the level. The second flop still rises, and the
-first sample can capture a cleared response, or mixed bits if the clear
-meets the capturing edge. The cleared level is seen at the second further
-sample, or at the third if the first flop goes metastable, so ``reg_ack`` is
-not given. The request is still held on the ``reg_clk`` side, so it is
-served again after the reset and its response is captured afresh. All
-registers live in the ``clk`` domain, so every read is atomic.
+The three extra samples cover a main reset that clears the acknowledge
+level just after the first synchronizer flop has taken it. The second flop
+still rises, and the first sample captures the response. The cleared level
+is seen at the second further sample, or at the third if the first flop goes
+metastable, so ``reg_ack`` is not given. The request is still held on the
+``reg_clk`` side, so it is served again after the reset and its response is
+captured afresh. All registers live in the ``clk`` domain, so every read is
+atomic.
+
+The request fields (write flag, address and data) and the response register
+have no reset. Each changes only when its own side of the handshake loads
+it, so neither domain's reset changes a value that the other clock can still
+capture: the ``clk`` side can take the fields up to three ``clk`` edges after
+a register reset has cleared the request level, and the ``reg_clk`` side can
+take the response until its copies of the acknowledge level and of the main
+reset show a main reset. A request that the ``clk`` side serves after a
+register reset is therefore the request that was taken, with its own
+fields.
 
 Control bits reset to disabled. Counters are 32 bits, wrap, and are clocked
 through clock gates whose enable is the increment ORed with the domain's

@@ -101,6 +101,95 @@
     end
   endtask
 
+  // A write pending across the main reset, and a register reset whose first edge falls
+  // near the main domain's first edges out of reset. The clk side keeps a two-flop copy
+  // of the request level, so if the register reset drops the level after the clk side
+  // sampled it high one edge before the main reset's release reached its registers, the
+  // clk side still sees the request at its first edge out of reset and serves it. Any
+  // access it makes must carry the taken request's write flag, address and data, so in
+  // that case CTRL must hold the written value; otherwise CTRL holds it or 0.
+  int race_outcomes [3] = '{0, 0, 0};
+
+  task automatic register_reset_as_main_leaves(input int lead_ps);
+    logic [3:0] written = 4'(rng_test.range(1, 15));
+    logic [31:0] word = {rng_reg.word()} & 32'hFFFF_FFF0 | 32'(written);
+    logic [31:0] value;
+    int main_before = main_exits;
+    int reg_before = reg_exits;
+    int copy_before = copy_rises;
+    realtime main_fall;
+    realtime take_edge;
+    realtime fall_edge;
+    realtime reset_edge;
+    realtime exit_edge = 0;
+    realtime reg_period;
+    realtime clk_period = real'(period_ps) / 1000.0;
+    realtime first_sample;
+    int kind;
+
+    // start from an idle handshake; the main reset pin falls as the request is raised,
+    // so the clk side is in reset before its copy of the request level rises
+    while (reg_cycle < last_ack_reg_cycle + 4) @(posedge reg_clk);
+    set_uncertain();
+    @(posedge reg_clk);
+    #(1.0);
+    reg_raise(1, CTRL, word);
+    rst_n = 0;
+    main_fall = $realtime;
+    @(posedge reg_clk);
+    take_edge = $realtime;
+    #(1.0);
+    // the request was taken at that edge; the requester may change the fields now
+    reg_write = 0;
+    reg_addr = 12'(rng_reg.word());
+    reg_wdata = rng_reg.word();
+    @(posedge reg_clk);
+    fall_edge = $realtime;
+    reg_period = fall_edge - take_edge;
+    #(1.0);
+    // the register reset pin falls: its first edge in the register domain is the third
+    // reg_clk edge from here, and the requester drops its request with it
+    reg_rst_n = 0;
+    ack_excused = 1;
+    reg_idle();
+    reset_edge = fall_edge + 3 * reg_period;
+    fork
+      begin
+        #(reset_edge - fall_edge - 1.0 - real'(lead_ps) / 1000.0);
+        if ($realtime - main_fall < real'(minimum_reset_ps) / 1000.0)
+          fail($sformatf("main reset of %0.3f ns in the register reset race", $realtime - main_fall));
+        rst_n = 1;
+      end
+      begin
+        #(real'(minimum_reset_ps) / 1000.0 + 1.0);
+        reg_rst_n = 1;
+      end
+      begin
+        wait (main_exits != main_before);
+        exit_edge = $realtime;
+      end
+    join
+    wait_reg_running(reg_before);
+    wait_copy_clear();
+    repeat (12) @(posedge reg_clk);
+
+    // the clk side's copy of the level shows at its first edge out of reset what it
+    // sampled one edge before the main reset's release reached it (exit_edge - period)
+    first_sample = exit_edge - clk_period;
+    kind = (reset_edge > first_sample + 0.05) ? 1 : (reset_edge < first_sample - 0.05) ? 0 : 2;
+    race_outcomes[kind]++;
+    reg_read(CTRL, value);
+    if (value[31:4] !== '0) fail($sformatf("CTRL reads %h", value));
+    if (kind == 1 && value[3:0] !== written)
+      fail($sformatf("CTRL %h after a write of %h that the clk side saw at its first edge out of reset (register reset %0d ps after the main domain's exit edge)",
+                     value, written, int'((reset_edge - exit_edge) * 1000.0)));
+    if (value[3:0] !== written && value[3:0] !== 4'h0)
+      fail($sformatf("CTRL %h after a dropped write of %h", value, written));
+    ctrl_uncertain = 0;
+    ctrl_value = value[3:0];
+    set_enables(value[3:0]);
+  endtask
+
   task automatic test_register_reset();
     logic [31:0] value;
     bit acknowledged;
@@ -140,6 +229,13 @@
     if (regreset_outcomes[0][1] == 0 || regreset_outcomes[0][0] == 0
         || regreset_outcomes[1][1] == 0 || regreset_outcomes[1][0] == 0)
       fail("the sweep did not reach both sides of the reset for reads and writes");
+
+    // a register reset as the main domain leaves reset, with a write pending
+    for (int lead = 200; lead <= 4600; lead += 100) register_reset_as_main_leaves(lead);
+    $display("register reset as the main domain leaves reset: %0d writes the clk side saw, %0d it could not, %0d within 50 ps of an edge",
+             race_outcomes[1], race_outcomes[0], race_outcomes[2]);
+    if (race_outcomes[1] == 0 || race_outcomes[0] == 0)
+      fail("the register reset race did not reach both sides of the clk side's first sample");
 
     // port details, drain rate and fields changed after the take
     wait_init();
