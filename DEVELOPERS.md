@@ -23,7 +23,9 @@ runs have no key and run every time.
 Thread counts are fixed, since the router and the repairs repeat their result only at the
 same count. From release 2.0 every flow stage and every ECO session, detailed routes
 included, runs on seven threads (`FLOW_THREADS` in `flow/flow.mk`, which is part of the
-synthesis key and so of every key), and each views session on four. Two builds side by
+synthesis key and so of every key), but for the global route stage, which runs on one
+(`flow/scripts/pre_grt.tcl`: with seven, pin access numbered the instances' access
+patterns in its threads' finishing order), and each views session on four. Two builds side by
 side then take fourteen of the machine's fifteen cores. A sign-off run beside a build
 takes `-j 7` at most, and one beside another sign-off run `-j 7` as well.
 
