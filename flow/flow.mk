@@ -48,15 +48,24 @@ FLOW_FIX_ENABLE := 1
 
 # A routing session of the ECO or the second round that the router stops with DRT-1231
 # lists the pin and ends; the stage then starts a new session, at most this many in all,
-# each of which must list a new pin (eco_route.tcl, eco_fix_route.tcl).
-FLOW_ROUTE_SESSIONS := 6
-# $(1): script stem in flow/scripts, $(2): log and list stem, $(3): settings
-flow_route_sessions = rm -f $(FLOW_RESULTS)/$(2)_retry.txt; \
+# each of which must list a new pin (eco_route.tcl, eco_fix_route.tcl). A session's result
+# depends only on the stage's input database and the list, so a list left by a stopped run
+# of the same stage key is kept, and a run started again goes on from it; a list of
+# another key is removed. Run 23's routed ECO needed more than six sessions.
+FLOW_ROUTE_SESSIONS := 12
+# $(1): script stem in flow/scripts, $(2): log and list stem, $(3): settings, $(4): key file
+flow_route_sessions = key=$$(cat $(4)); \
+	if [ "$$(cat $(FLOW_RESULTS)/$(2)_retry.key 2>/dev/null)" != "$$key" ]; then \
+	  rm -f $(FLOW_RESULTS)/$(2)_retry.txt; echo "$$key" > $(FLOW_RESULTS)/$(2)_retry.key; \
+	elif [ -s $(FLOW_RESULTS)/$(2)_retry.txt ]; then \
+	  echo "$(2): going on from the $$(wc -l < $(FLOW_RESULTS)/$(2)_retry.txt) pins listed by a stopped run"; \
+	fi; \
 	for session in $$(seq 1 $(FLOW_ROUTE_SESSIONS)); do \
+	  before=$$(cat $(FLOW_RESULTS)/$(2)_retry.txt 2>/dev/null | wc -l); \
 	  if $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(3) \
 	       run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2); then break; fi; \
 	  listed=$$(cat $(FLOW_RESULTS)/$(2)_retry.txt 2>/dev/null | wc -l); \
-	  if [ $$listed -lt $$session ] || [ $$session -eq $(FLOW_ROUTE_SESSIONS) ]; then exit 1; fi; \
+	  if [ $$listed -le $$before ] || [ $$session -eq $(FLOW_ROUTE_SESSIONS) ]; then exit 1; fi; \
 	  cp $(FLOW_LOGS)/$(2).log $(FLOW_LOGS)/$(2)_session$$session.log; \
 	done
 
@@ -137,7 +146,7 @@ ifeq ($(FLOW_ECO_ENABLE),1)
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ECO_SETTINGS) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	$(call flow_route_sessions,eco_route,5_4_eco_route,$(FLOW_ECO_SETTINGS))
+	$(call flow_route_sessions,eco_route,5_4_eco_route,$(FLOW_ECO_SETTINGS),$(FLOW_STAMPS)/eco.key)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 else
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
@@ -153,7 +162,7 @@ ifeq ($(FLOW_FIX_ENABLE),1)
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_extract
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_FIX_SETTINGS) ECO_FIX_INPUT=$(FLOW_FIX_INPUT) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix
-	$(call flow_route_sessions,eco_fix_route,5_5_eco_fix_route,$(FLOW_FIX_SETTINGS))
+	$(call flow_route_sessions,eco_fix_route,5_5_eco_fix_route,$(FLOW_FIX_SETTINGS),$(FLOW_STAMPS)/fix.key)
 	cp $(FLOW_RESULTS)/5_5_eco_fix.odb $(FLOW_RESULTS)/5_route.odb
 else
 	cp $(FLOW_RESULTS)/$(FLOW_FIX_INPUT) $(FLOW_RESULTS)/5_route.odb
