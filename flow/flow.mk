@@ -30,10 +30,10 @@ ORFS = mkdir -p $(FLOW_WORK) && ulimit -v $(FLOW_MEMORY_KB) && flock $(FLOW_WORK
 # of the nets that changed, with every other wire kept (eco_route.tcl; a full route only
 # if markers are left). Sign-off wants hold at +5 ps or more at FF, so the ECO keeps 15
 # at BC. Before the repairs, clock trunk nets whose worst load pin passes ECO_TRUNK_SLEW
-# (ps, WC, extracted) get twice the width on M4 to M7 and are routed again: at 70 ps at WC
-# (about 68 at TT on run 20's database, where both corners read within 3 ps) the nets
-# left narrow stay about 30 ps inside the clock network's 100 ps aim at TT.
-FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_DRT_END_ITER=20 ECO_TRUNK_SLEW=70
+# (ps, WC, extracted) get a repeater halfway to their far loads: at 85 ps at WC (TT reads
+# within 3 ps of WC on runs 20 and 23) the nets left alone stay about 15 ps inside the
+# clock network's 100 ps aim at TT.
+FLOW_ECO_SETTINGS := ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=5 ECO_DRT_END_ITER=20 ECO_TRUNK_SLEW=85
 FLOW_ECO_ENABLE := 1
 
 # The second round on the routed ECO database (flow/scripts/eco_fix.tcl): delay cells on

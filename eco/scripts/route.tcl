@@ -8,16 +8,15 @@ set block [ord::get_db_block]
 
 # The tree's nets carry the double-spacing rule, which their routed pin access on M1 and
 # M2 does not meet beside the rails (the base's ECO routes took it off as well).
-# The clock trunk rule (twice the width and spacing on M4 to M7 only) stays.
 set ruled 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" && [$rule getName] != "clock_trunk" } {
+  if { $rule != "NULL" } {
     $net setNonDefaultRule NULL
     incr ruled
   }
 }
-puts "ECO: non-default rule taken off $ruled nets (the clock trunk rule stays)"
+puts "ECO: non-default rule taken off $ruled nets"
 
 # A pin without an access point stops the router with DRT-1231, also on a net that was
 # not changed, and a second attempt in the same session starts from the stopped one's

@@ -10,18 +10,16 @@ set_propagated_clock [all_clocks]
 # The tree's nets carry the double-spacing rule, which their routed pin access on M1 and
 # M2 does not meet beside the rails. Kept with their rule, they held most of the 3,045
 # markers left after two passes, so the rules come off and the kit's spacing stays.
-# The clock trunk rule of eco_repair.tcl (twice the width and spacing on M4 to M7 only)
-# stays.
 set block [ord::get_db_block]
 set ruled 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" && [$rule getName] != "clock_trunk" } {
+  if { $rule != "NULL" } {
     $net setNonDefaultRule NULL
     incr ruled
   }
 }
-puts "ECO fix: non-default rule taken off $ruled nets (the clock trunk rule stays)"
+puts "ECO fix: non-default rule taken off $ruled nets"
 
 # A net whose pin has no access point stops the router with DRT-1231, also where the net
 # was not changed (run 10's second round: an untouched scan-enable pin). The router keeps

@@ -61,26 +61,17 @@ set setup_before [sta::worst_slack -max -corner WC]
 
 # clock trunk nets
 # The trunk nets' slew is set by their wires' resistance: on run 20's routed database the
-# worst reached 122.7 ps at TT into BUFx24 leaves and clock gates, 45 to 135 um across,
-# and at half the resistance it was 67.9 ps. Twice the width on all 204 trunk nets from
-# the tree stage on (run 21) made the detailed route converge too slowly, so only the
-# trunk nets (clock nets with no register among their loads) whose worst load pin passes
-# ECO_TRUNK_SLEW ps at WC on the extracted wires get twice the width and spacing on M4 to
-# M7 here, and are routed again with the ECO's other nets. The rule's name is
-# clock_trunk; the routing sessions keep it.
-set tech [ord::get_db_tech]
-set tech_dbu [$tech getDbUnitsPerMicron]
-set widths {}
-set spacings {}
-foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
-  set layer [$tech findLayer $layer_name]
-  set factor [expr { [lsearch -exact {M4 M5 M6 M7} $layer_name] >= 0 ? 2 : 1 }]
-  lappend widths $layer_name [expr { $factor * [$layer getWidth] / double($tech_dbu) }]
-  lappend spacings $layer_name [expr { $factor * [$layer getSpacing] / double($tech_dbu) }]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunk_rule [$block findNonDefaultRule clock_trunk]
+# worst reached 122.7 ps at TT into BUFx24 leaves and clock gates, 45 to 135 um across
+# (run 23: 146.7 ps). Twice the width and spacing on M4 to M7 lowered it in a probe on the
+# extracted wires, but the router could not route such wires: from the tree stage on (run
+# 21) it converged too slowly, and on the 19 nets of run 23's routed ECO it left 249
+# RECTONLY markers after 20 passes, where the wide wires on M4 and M5 met the vias. So
+# each trunk net (a clock net with no register among its loads) whose worst load pin
+# passes ECO_TRUNK_SLEW ps at WC on the extracted wires gets a repeater halfway to its
+# far loads, which it then drives, as the second round does for long data nets
+# (eco_fix.tcl); the wire's own delay and slew grow with the square of its length.
 set trunk_slew $::env(ECO_TRUNK_SLEW)
+set trunk_master [lindex [get_lib_cells BUFx16f_ASAP7_75t_L] 0]
 set trunk_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
@@ -106,12 +97,44 @@ foreach net [$block getNets] {
   }
 }
 set trunk_nets [lsort -index 0 $trunk_nets]
-foreach row $trunk_nets {
-  lassign $row name worst
-  [$block findNet $name] setNonDefaultRule $trunk_rule
-  eco_log $report [format "clock trunk net %s: worst load pin %.1f ps at WC, twice the width" $name $worst]
-}
 eco_log $report "clock trunk nets over $trunk_slew ps at WC: [llength $trunk_nets]"
+
+proc split_trunk_net { block name master index } {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    set farthest [expr { max($farthest, $distance) }]
+    lappend loads [list $iterm $x $y $distance]
+  }
+  set far_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if { $distance > $farthest / 2 } {
+      lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set far [llength $far_pins]
+  set x [expr { ($driver_x + $sum_x / $far) / 2 }]
+  set y [expr { ($driver_y + $sum_y / $far) / 2 }]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $master -net [get_nets $name] -load_pins $far_pins \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name "trunk_split_$index" -net_name "trunk_split_net_$index"
+  return [format "%d of %d loads behind trunk_split_%d, %.1f um from the driver to the farthest" \
+    $far [llength $loads] $index [expr { double($farthest) / $dbu }]]
+}
 
 set before [net_signatures $block]
 set existing [dict create]
@@ -121,6 +144,15 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+set index 0
+foreach row $trunk_nets {
+  lassign $row name worst
+  set text [split_trunk_net $block $name $trunk_master $index]
+  eco_log $report [format "clock trunk net %s: worst load pin %.1f ps at WC, %s" $name $worst $text]
+  incr index
+}
+eco_summary $report "after the trunk repeaters (their nets without wires)"
 
 # data slew and capacitance
 # The routed long nets across the snapshot strip break the 320 ps slew limit at SS (run 9:
@@ -170,34 +202,11 @@ foreach inst $held {
 check_placement -verbose
 eco_log $report "cells added $added, resized $resized"
 
-# the incremental global route takes a net again when its pins change, so each trunk net
-# given the rule has one load pin taken off and put back, and gets guides for its width.
-# This comes after the repairs, since the reconnect drops the net's extracted parasitics
-# and the repairs would see the trunk nets without wire.
-foreach row $trunk_nets {
-  set net [$block findNet [lindex $row 0]]
-  if { $net == "NULL" } {
-    error "ECO: clock trunk net [lindex $row 0] is gone after the repairs"
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $net
-      break
-    }
-  }
-}
-
 # every net whose pins changed loses its wires and is routed again
 set after [net_signatures $block]
 set touched 0
-set trunk_names [dict create]
-foreach row $trunk_nets {
-  dict set trunk_names [lindex $row 0] 1
-}
 dict for {name pins} $after {
-  if { [dict exists $before $name] && [dict get $before $name] == $pins
-       && ![dict exists $trunk_names $name] } {
+  if { [dict exists $before $name] && [dict get $before $name] == $pins } {
     continue
   }
   set net [$block findNet $name]

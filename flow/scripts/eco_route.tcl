@@ -13,17 +13,16 @@ set block [ord::get_db_block]
 # The tree's nets carry the double-spacing rule, which their routed pin access on M1 and
 # M2 does not meet beside the rails: kept with the rule, such wires held about 3,000
 # markers in the second round's route (eco_fix_route.tcl), so the rules come off and the
-# kit's spacing stays. The clock trunk rule of eco_repair.tcl (twice the width and spacing
-# on M4 to M7 only) stays.
+# kit's spacing stays.
 set ruled 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" && [$rule getName] != "clock_trunk" } {
+  if { $rule != "NULL" } {
     $net setNonDefaultRule NULL
     incr ruled
   }
 }
-puts "ECO: non-default rule taken off $ruled nets (the clock trunk rule stays)"
+puts "ECO: non-default rule taken off $ruled nets"
 
 # A net whose pin has no access point stops the router with DRT-1231, also where the net
 # was not changed (run 10's second round: an untouched scan-enable pin). The router keeps
