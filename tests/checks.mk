@@ -10,7 +10,7 @@ CHECKS_VIEWS ?= $(CHECKS_ROOT)/build/views
 CHECKS_PLATFORM ?= $(CHECKS_ROOT)/build/platform/asap7_m7
 
 CHECKS_STEPS := check-vt-share check-gds-layers check-strap-share check-scan-shift check-reset-x check-floorplan check-spares \
-  check-clock-slew check-data-slew
+  check-clock-slew check-data-slew check-scan-en
 
 .PHONY: checks $(CHECKS_STEPS)
 
@@ -80,3 +80,31 @@ check-data-slew:
 	$(CHECKS_SLEW) CHECK_SLEW_CORNER=SS CHECK_SLEW_SPEF=$(CHECKS_VIEWS)/spef/coquina_bse_SS.spef CHECK_SLEW_DATA_LIMIT=304 \
 	  openroad -threads 4 -no_init -no_splash -exit $(CHECKS_ROOT)/tests/check_slews.tcl > $(CHECKS_WORK)/data_slew_SS.log 2>&1; \
 	  status=$$?; grep '^check_slews: SS data\|^  data\|FAIL\|pass' $(CHECKS_WORK)/data_slew_SS.log; exit $$status
+
+# The window around a rising edge of either clock at its pin in which scan_en must not
+# change (integration notes, Scan), at SS and FF with the views' extracted parasitics: a
+# change must come at least CHECKS_SCAN_EN_BEFORE ns before an edge and at least
+# CHECKS_SCAN_EN_AFTER ns after one. Then the same check at FF with a window of zero,
+# which must fail.
+CHECKS_SCAN_EN_BEFORE ?= 3.2
+CHECKS_SCAN_EN_AFTER ?= 0.7
+CHECKS_SCAN_EN = PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_SCAN_EN_DB=$(CHECKS_DB) \
+  CHECK_SCAN_EN_SDC=$(CHECKS_ROOT)/tests/check_scan_en.sdc CONSTRAINTS_DIR=$(CHECKS_ROOT)/constraints
+check-scan-en:
+	mkdir -p $(CHECKS_WORK)
+	@for corner in SS FF; do \
+	  $(CHECKS_SCAN_EN) CHECK_SCAN_EN_CORNER=$$corner CHECK_SCAN_EN_SPEF=$(CHECKS_VIEWS)/spef/coquina_bse_$$corner.spef \
+	    CHECK_SCAN_EN_BEFORE=$(CHECKS_SCAN_EN_BEFORE) CHECK_SCAN_EN_AFTER=$(CHECKS_SCAN_EN_AFTER) \
+	    openroad -threads 4 -no_init -no_splash -exit $(CHECKS_ROOT)/tests/check_scan_en.tcl \
+	    > $(CHECKS_WORK)/scan_en_$$corner.log 2>&1; \
+	  status=$$?; grep '^check_scan_en:' $(CHECKS_WORK)/scan_en_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@$(CHECKS_SCAN_EN) CHECK_SCAN_EN_CORNER=FF CHECK_SCAN_EN_SPEF=$(CHECKS_VIEWS)/spef/coquina_bse_FF.spef \
+	  CHECK_SCAN_EN_BEFORE=0 CHECK_SCAN_EN_AFTER=0 \
+	  openroad -threads 4 -no_init -no_splash -exit $(CHECKS_ROOT)/tests/check_scan_en.tcl \
+	  > $(CHECKS_WORK)/scan_en_self_test.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "check_scan_en self-test: FAIL the check passed a window of zero"; exit 1; fi; \
+	if ! grep -q '^check_scan_en: FAIL FF' $(CHECKS_WORK)/scan_en_self_test.log; then \
+	  echo "check_scan_en self-test: FAIL the check stopped without its verdict"; tail -5 $(CHECKS_WORK)/scan_en_self_test.log; exit 1; fi; \
+	echo "check_scan_en self-test: PASS the check fails a window of zero"

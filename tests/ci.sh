@@ -48,11 +48,11 @@ echo "== function checks with $jobs of $cores cores, beside the flow group"
 step signoff-function signoff run signoff/coquina_bse.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff-ci
 step reset-x sh tests/reset_x/run.sh
 step later-stage-scripts tclsh tests/check_tcl_scripts.tcl --self-test \
-  flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl flow/scripts/post_grt.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_fix_extract.tcl flow/scripts/eco_fix.tcl flow/scripts/eco_fix_route.tcl \
   flow/scripts/pre_final.tcl \
   eco/scripts/apply.tcl eco/scripts/route.tcl eco/scripts/extract.tcl eco/scripts/timing.tcl \
-  eco/scripts/fill.tcl eco/scripts/blif.tcl tests/check_slews.tcl
+  eco/scripts/fill.tcl eco/scripts/blif.tcl tests/check_slews.tcl tests/check_scan_en.tcl
 # the release fingerprints' check on a build that has none of their stages must fail
 step rebuild-check-fails-on-missing sh -c '! bash tests/check_rebuild.sh flow/rebuild_release20.sha256 build/ci-no-build > /dev/null'
 
