@@ -620,9 +620,10 @@ before work began. Its five findings are F1 to F5.
        rebuilt check then fail, as in run 18.
      - high
      - Every stage and every ECO session runs on seven threads
-       (``FLOW_THREADS``, part of every stage key), each views session
-       on four, so two builds take fourteen cores. The release build runs
-       beside other work and must equal the development build.
+       (``FLOW_THREADS``, part of every stage key), but the global route
+       stage on one, each views session on four, so two builds take
+       fourteen cores. The release build runs beside other work and must
+       equal the development build.
      - ``make check-rebuild`` on the release build
      - run 20: the development build and the release build ran side by
        side from 19:32, seven threads each, and their detailed routes
@@ -632,8 +633,11 @@ before work began. Its five findings are F1 to F5.
        equal. Run 21: the two builds' databases are equal from synthesis
        through the global route, and their detailed routes counted the
        same violations after each of eleven passes. Run 22: equal tree
-       stage; the routed ECO, the final stages, the GDS and the views are
-       not yet compared
+       stage, global-route databases that differed in pin-access pattern
+       indices. Run 23 (global route on one thread): equal databases from
+       synthesis through the detailed route, equal routed-ECO reports and
+       route markers; the final stages, the GDS and the views are not yet
+       compared
    * - F2
      - Spares in the R flavour cannot be placed: the flow loads only the
        L and SL flavours and the sign-off configuration lists only their

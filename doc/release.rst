@@ -9,7 +9,25 @@ Coquina-BSE 2.0 is the block's next base, laid out again on every layer from
 release 1.3's RTL. Its function, pins, outline, macros, power grid, clocks,
 modes, scan chains, port budgets and limits are those of release 1.3, and
 release 1.3's ``MAX_LATENCY`` clear is now in the RTL itself. What changes is
-the layout and the flow that makes it:
+one mend in the register port, the rule for ``scan_en``, the layout and the
+flow that makes it:
+
+- **Register port.** The request fields (write flag, address and data) and
+  the response register have no reset. In release 1.3 the register reset
+  cleared the request fields in the edge that dropped the request, while
+  the ``clk`` side could still see the request for up to two more ``clk``
+  edges; a main reset that ended in that window let the ``clk`` side make an
+  access from the cleared fields (a read of 0x000 in simulation, any mix of
+  old and cleared bits in silicon, so a write could land on ``CTRL`` with
+  bits that software never wrote). A request that the ``clk`` side serves
+  after a register reset now carries its own fields. Nothing changes at the
+  pins or in the handshake's timing.
+- **``scan_en`` window.** ``scan_en`` must not change from 3.2 ns before to
+  0.7 ns after a rising edge of ``clk`` or ``reg_clk`` at its pin (integration
+  notes, Scan). Release 1.3's rule let it change just after the last edge,
+  which the scan flops, whose clock arrives up to about 0.66 ns after the
+  pin's edge, could take on that edge. A check times every path from
+  ``scan_en`` at SS and FF on the final database.
 
 - **Spare cells.** 1,206 spare cells in 34 clusters (2.1% of the standard
   cells) stand on the rows, so that a later change can be made on the metal
@@ -20,7 +38,8 @@ the layout and the flow that makes it:
   clocked from ``clk`` on the tree's leaves and stand in no chain. The map
   and the splice of a spare flop into a chain are in the integration notes,
   section Spare cells and metal-only ECOs.
-- **A flow that repeats.** Every stage runs on seven threads, and the tree
+- **A flow that repeats.** Every stage runs on seven threads but the global
+  route, which runs on one, and the tree
   stage no longer orders a removal by memory address, so a build gives the
   same databases, GDS and views whatever runs beside it. A stage runs again
   only when its key differs from the key of its last run. ``make
@@ -28,10 +47,9 @@ the layout and the flow that makes it:
 - **Clock tree.** The last trunk level's repeaters stand at the centre of
   their leaf buffers, the clock root has a repeater of its own, macro taps
   are taken within 60 um, and the routed ECO gives the trunk nets whose
-  slew passes 70 ps at WC on their extracted wires twice the width and
-  spacing on M4 to M7 and routes them again, to keep every input pin of
-  the clock network at most 100 ps at TT (release 1.2: 90 pins over it,
-  266 ps at worst).
+  slew passes 85 ps at WC on their extracted wires a repeater halfway to
+  their far loads, to keep every input pin of the clock network at most
+  100 ps at TT (release 1.2: 90 pins over it, 266 ps at worst).
 - **Data slew.** Long data nets are split halfway in the second repair
   round, to keep every data pin 5% inside the 320 ps Liberty limit at SS
   (release 1.2: 315.8 ps).
@@ -40,7 +58,7 @@ the layout and the flow that makes it:
   final database. They create cells, so a metal-only ECO needs an apply step
   of its own that only reconnects spares.
 
-Release 2.0 is not yet signed off: its builds (runs 20 to 22) had not
+Release 2.0 is not yet signed off: its builds (runs 20 to 24) had not
 reached their final databases when these notes were written.
 
 Release 1.3 stays buildable from its own commit, ba9a28c: a fresh clone of

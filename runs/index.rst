@@ -349,6 +349,34 @@ records below give the cause and the fix of each run that decided something.
      - not yet
      - not yet
      - `Run 22 <run20_release20_dev.rst>`_ (same record)
+   * - 23
+     - release 1.3's with the register port's request fields and response without reset (a25ef1a); global route on one thread; trunk nets over 70 ps at WC at double width in the routed ECO (3edcdf0)
+     - routed ECO, stopped with 252 markers (249 RECTONLY on the wide trunk nets)
+     - +23.3 at WC (routed, before the ECO)
+     - 0
+     - -27.1 at WC, -33.9 at BC (routed, before the ECO)
+     - 0
+     - 0 after the detailed route; 252 after the ECO's route
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - `Run 23 <run23_release20.rst>`_
+   * - 24
+     - as run 23 (25eb73d)
+     - routed ECO with trunk repeaters, running when recorded
+     - +19.2 at WC after the ECO's hold repair (before its route)
+     - 0
+     - +15.0 at BC after the ECO's hold repair (before its route)
+     - 0 (run 23's global route)
+     - 0 (run 23's detailed route)
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - `Run 24 <run23_release20.rst>`_ (same record)
 
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9

@@ -1,0 +1,208 @@
+=====================================================================
+Run 23: release 2.0 from synthesis, with the register port's mend
+=====================================================================
+
+Run 23 lays release 2.0 out from synthesis in two builds side by side at
+seven threads a stage: the development build (``/work/main``) and the
+release build (a fresh clone of commit 3edcdf0 with an empty ``build/``),
+both started at 11:05 on an empty machine. Its inputs differ from run 22's
+in four places:
+
+- RTL (commit a25ef1a): the register port's request fields and its response
+  register have no reset (specification, section Register port).
+- The global route stage runs on one thread (``flow/scripts/pre_grt.tcl``).
+- The routed ECO reconnects the clock trunk nets that get the double-width
+  rule after its repairs, so that the repairs see their extracted wires
+  (commit 3edcdf0).
+- Locked limits with ``cells = 47000``.
+
+The register port's mend
+========================
+
+The register reset cleared the request fields in the edge that cleared the
+request level. The ``clk`` side's two-flop copy of that level still shows
+it high for up to two further ``clk`` edges, so a main reset whose release
+reached the ``clk`` side's registers in that window let the ``clk`` side
+make an access from the cleared fields: a read of 0x000 in zero-delay
+simulation, any mix of old and cleared bits in silicon. The response
+register was cleared by the main reset while the ``reg_clk`` side could still
+capture it (its capture is discarded, but the register reset's rule is the
+same). Both now have no reset.
+
+The bench case (``tb/register_reset_test.svh``, ``register_reset_as_main_leaves``)
+takes a write of a random nonzero value to ``CTRL``, starts the main reset as
+the request is raised, lets the register reset's first edge fall 30 ns later,
+and releases the main reset 0.2 to 4.6 ns (in 100 ps steps) before that edge.
+Where the ``clk`` side's copy of the request level was sampled high one edge
+before the main reset's release reached its registers, the ``clk`` side
+serves the request at its first edge out of reset, so ``CTRL`` must then
+hold the written value. Verilator, ``+test=regreset +seed=12``:
+
+::
+
+   RTL before a25ef1a:  20 errors, e.g.
+     CTRL 00000000 after a write of c that the clk side saw at its first edge out of reset
+       (register reset -989 ps after the main domain's exit edge)
+   a25ef1a:             BENCH PASS
+   both: register reset as the main domain leaves reset: 40 writes the clk side saw,
+         5 it could not, 0 within 50 ps of an edge
+
+The sign-off run's function checks on a25ef1a with the case (``--only
+lock,design,bench,coverage,mutants``): bench 16 of 16, coverage 3 of 3,
+mutants 2 of 2 (the known survivor, an inverted clock on one order-table row
+gate).
+
+Synthesis
+=========
+
+Yosys's report: 48,402 cells and 24,153.6 um2 (run 20: 48,668 and
+24,158.2). Sign-off's size check against the locked limits (``--only size``):
+
+::
+
+   PASS  size         2 of 2 items passed, 21 s
+   figures: synth_cells=48378
+
+The ceiling is 1.5 times the planned 47,000 cells, 70,500.
+
+The two builds
+==============
+
+.. list-table:: Run 23's stages (end times from the databases)
+   :header-rows: 1
+
+   * - Stage
+     - Development build
+     - Release build
+     - Databases
+   * - synthesis
+     - 11:07
+     - 11:07
+     - ``1_synth.odb`` equal (``b3f7e28d``)
+   * - floorplan
+     - 11:10
+     - 11:10
+     - ``2_floorplan.odb`` equal (``25babcfa``)
+   * - placement
+     - 11:18
+     - 11:19
+     - ``3_place.odb`` equal (``b690d6da``)
+   * - clock tree
+     - 11:24
+     - 11:24
+     - ``4_1_cts_tree.odb`` equal (``d6077948``), ``4_cts.odb`` equal (``b10510b6``)
+   * - global route (one thread)
+     - 12:08
+     - 12:10
+     - ``5_1_grt.odb`` equal (``bc9d12e3``)
+
+On one thread the global route stage took 44 minutes (run 20, seven
+threads: 15 minutes), most of it in pin access. Its databases are equal in
+the two builds, where run 22's differed in pin-access pattern indices.
+   * - detailed route and fill (eight passes, 0 markers)
+     - 13:30
+     - 13:31
+     - ``5_2_route.odb`` equal (``6ffd1861``), ``5_3_fillcell.odb`` equal (``a96fb86a``)
+
+The detailed route counted the same violations after each pass in both
+builds (28,572, 4,928, 4,058, 363, 35, 1, 1, 0) and took 1 h 22 min.
+
+The routed database
+===================
+
+Measured on ``5_3_fillcell.odb`` with the routed ECO's own extraction
+(``5_4_eco.spef``, one set of rules for every corner), before any repair on
+the routed database:
+
+::
+
+   check_slews: TT clock network input pins 4621, worst 146.7 ps
+     clock TT  146.7 ps  buffer  wire11748/A (BUFx16f_ASAP7_75t_SL, net clknet_3_2_0_clk)
+     clock TT  139.2 ps  buffer  clkbuf_2_3_0_u_copy_arb.g_queue\[1\].entry1_clk/A (BUFx24_ASAP7_75t_L, ...)
+     clock TT  129.9 ps  gate    u_copy_arb.g_queue\[0\].u_entry0_gate.u_icg/CLK (ICGx1_ASAP7_75t_L, net delaynet_32_clk)
+   check_slews: SS clock network input pins 4621, worst 149.0 ps
+   check_slews: SS data input pins 144325, worst 352.8 ps   (on scan_en's net11554)
+   check_slews: SS data pins over 304 ps: 68
+
+   check_scan_en: SS clk before 2.892 ns ... at u_snap_buffer.g_order[150].u_row_gate.u_icg/SE
+   check_scan_en: SS clk after 0.557 ns ... at u_lane1.u_pipe.result_record_q[5]$_DFF_P_/SE
+   check_scan_en: SS reg_clk before 0.848 ns, after -0.347 ns
+   check_scan_en: FF clk before 1.804 ns, after 0.396 ns; reg_clk before 0.528 ns, after -0.222 ns
+   check_scan_en: endpoints clk gate 549, clk macro 24, clk se 13826, reg_clk se 59
+
+The spare check and the worked case on the same database:
+
+::
+
+   spares: farthest register from a cluster centre 31.7 um (u_reg_port.reg_rdata\[17\]$_SDFFE_PN0P_; aim 30 um)
+   spares: PASS 1206 spares in 34 clusters, 0 problems, farthest spare 1.63 um from its centre (limit 5 um) in 5_3_fillcell.odb
+   spares self-test: PASS the check fails on the broken copy and names both faults
+   spare_case: 75 of 75 gates on spares, farthest load 113.1 um (keep), 1897 um of driven nets by half perimeter
+
+The data slews and the clock-network slews come before the two repair
+rounds. The ``scan_en`` window comes from the new check
+(``tests/check_scan_en.tcl``), which passes this database with the
+integration notes' window of 3.2 ns before to 0.7 ns after an edge and
+fails it with a window of zero.
+
+The routed ECO with the double-width trunk rule
+===============================================
+
+The routed ECO (``5_4_eco.rpt``, equal in both builds) gave 19 trunk nets
+over 70 ps at WC the rule (twice the width and spacing on M4 to M7), now
+after the repairs:
+
+::
+
+   routed WC: setup WNS 23.3 TNS 0.0 ps, hold WNS -27.1 TNS -30.5 ps
+   routed BC: setup WNS 300.9 TNS 0.0 ps, hold WNS -33.9 TNS -2067.6 ps
+   clock trunk nets over 70 ps at WC: 19
+   after hold repair WC: setup WNS 9.2 TNS 0.0 ps, hold WNS 37.0 TNS 0.0 ps
+   after hold repair BC: setup WNS 300.9 TNS 0.0 ps, hold WNS 10.9 TNS 0.0 ps
+   cells added 2157, resized 9
+   nets to route again: 3807
+
+Its route stopped four times on DRT-1231, on pins the ECO had not changed
+(``D``, ``SI``, ``D`` and ``SE`` of registers in the snapshot buffer's order
+table, the copy arbiter, lane 1's ingress and the snapshot control), after
+0 to 8 passes each. Both builds were stopped in the fifth session, and
+commit da78af9 lets a stage that starts again with the same key go on from
+its list (up to twelve sessions). The fifth session, started again from the
+four pins, left 252 markers after 20 passes, equal in both builds:
+
+::
+
+   249 violation type: Rect Only      (204 on M5, 42 on M4, 3 on M6)
+     2 violation type: Lef58CutSpacingTable
+     1 violation type: Corner Spacing
+
+Every ``Rect Only`` marker lies on one of the 19 wide trunk nets, a 24 by 48
+nm notch where a wide wire meets a via. The kit puts ``RECTONLY`` on M2 to
+M7, and the router does not mend it on wires of twice the width. This is
+also the likeliest cause of run 21's slow route (the rule on all 204 trunk
+nets, 1,118 violations after eleven passes). With markers left, the ECO
+turns to a full detailed route of every signal net, which cannot end
+cleanly, so both builds were stopped at 15:31.
+
+Run 24: trunk repeaters instead of the rule
+===========================================
+
+Commit 25eb73d gives each trunk net over ``ECO_TRUNK_SLEW`` (now 85 ps at
+WC) a repeater (``BUFx16f_ASAP7_75t_L``) halfway to its far loads, which it
+then drives, as the second round does for long data nets. A probe on run
+23's routed database split the 13 nets over 85 ps; with placement estimates
+on both sides (which read far above the extracted wires) the worst clock
+pin went from 338.0 ps on ``clknet_3_2_0_clk`` to 159.1 ps on a net that the
+extracted wires put under 85 ps. Both builds started the routed ECO again
+from run 23's routed database at 15:33:
+
+::
+
+   clock trunk nets over 85 ps at WC: 13
+   clock trunk net clknet_3_2_0_clk: worst load pin 149.0 ps at WC, 1 of 3 loads behind trunk_split_5, 182.6 um from the driver to the farthest
+   ...
+   after the trunk repeaters (their nets without wires) WC: setup WNS -13.5 TNS -13.5 ps, hold WNS -27.1 TNS -311.5 ps
+   after hold repair WC: setup WNS 19.2 TNS 0.0 ps, hold WNS 36.7 TNS 0.0 ps
+   after hold repair BC: setup WNS 260.3 TNS 0.0 ps, hold WNS 15.0 TNS 0.0 ps
+   cells added 1544, resized 11
+   nets to route again: 2814

@@ -23,30 +23,33 @@ grey), no routing.
 
 **Release 2.0: in progress, not signed off.** Release 2.0 is the block's next
 base, laid out again on every layer from release 1.3's RTL (commit 4c7800d;
-`MAX_LATENCY` is cleared by a register write). It adds 1,206 spare cells in
-34 clusters for metal-only ECOs, makes the flow repeat whatever runs beside
-it (seven threads a stage, no order taken from memory), keeps every input pin
+`MAX_LATENCY` is cleared by a register write) with one mend in the register
+port (commit a25ef1a): its request fields and its response register have no
+reset, so that neither domain's reset changes a value that the other clock
+can still capture. It adds 1,206 spare cells in 34 clusters for metal-only
+ECOs, makes the flow repeat whatever runs beside it (seven threads a stage,
+the global route on one, no order taken from memory), keeps every input pin
 of the clock network at most 100 ps at TT and every data pin at most 304 ps
-at SS. Run 20 (commit b014cb3) built the development build and the release
-build (a fresh clone with an empty `build/`) side by side at seven threads
-each through the detailed route, with equal routed databases (0 markers); its
-routed database had 17 clock-network pins over 100 ps at TT (122.7 ps at
-worst), on 7 trunk nets whose wire resistance sets their slew. Run 21 gave all
-204 trunk nets twice the width from the tree stage on; both builds' detailed
-routes agreed after each pass, but still had 1,118 violations after four
-hours (run 20: none after nine passes, about two hours), so both were stopped. A probe on run 20's
-extracted wires reads 67.9 ps at worst with the trunk nets' resistance
-halved. Run 22 (commit c96e1c5 and later) therefore reuses run 20's detailed
-route and gives the rule in the routed ECO only to the trunk nets over 70 ps
-at WC (19 nets on run 20's database). Its tree stage and its routed ECO's
-repair report are equal in the two builds; its global-route databases differ
-in the pin-access pattern index of a few instances (open, see the record).
-Both builds were in the ECO's fourth routing session when this was written
-(the first three stopped on DRT-1231, as in runs 16 and 19), so no release
-2.0 figure below comes from a final database. The `--record` and `--release` sign-off runs, `make checks`,
-`make check-views` and `make check-rebuild` on release 2.0 have not been run.
-`signoff/pending` lists the two checks that cannot pass before then. Record:
-`runs/run20_release20_dev.rst` (runs 20 to 22).
+at SS, and bounds the window around a clock edge in which `scan_en` must
+not change with a check of its own (`make checks`, `check-scan-en`).
+
+Run 23 (commits a25ef1a to da78af9) built release 2.0 from synthesis on a
+new machine, in the development build and the release build (a fresh clone
+with an empty `build/`) side by side at seven threads each. Every database
+from synthesis through the detailed route is equal in the two builds, the
+global route's too now that it runs on one thread. Its routed database reads
+146.7 ps at worst on the clock network at TT and 352.8 ps on data pins at
+SS, before the repair rounds. Its routed ECO gave 19 clock trunk nets twice
+the width, and the router left 249 `RECTONLY` markers on them after 20
+passes, equal in both builds; the rule was withdrawn. Run 24 (commit
+25eb73d) gives the 13 trunk nets over 85 ps at WC a repeater halfway to
+their far loads instead; both builds were in its routed ECO's route when
+this was written, and every run stops when this session lands. So no release
+2.0 figure below comes from a final database, and the `--record` and
+`--release` sign-off runs, `make checks`, `make check-views` and `make
+check-rebuild` on release 2.0 have not been run. `signoff/pending` lists the
+two checks that cannot pass before then. Record: `runs/run23_release20.rst`
+(runs 23 and 24; runs 20 to 22 in `runs/run20_release20_dev.rst`).
 
 **Release 1.3 (commit ba9a28c): signed off.** Release 1.3 clears
 `MAX_LATENCY` on a register write, made as an ECO on release 1.2's final
@@ -63,33 +66,37 @@ as that commit's README and DEVELOPERS.md say.
 
 **Release 1.2 (commit 68a6a48): signed off** (run 16).
 
-| Target | Specification | Release 1.3 (runs 17 and 19) | Release 2.0 (runs 20 to 22) | Source |
+| Target | Specification | Release 1.3 (runs 17 and 19) | Release 2.0 (runs 20 to 24) | Source |
 |---|---|---|---|---|
 | Sustained update rate | at least 600 M updates/s | 600 M updates/s | 600 M updates/s on the RTL | bench `test=workload` |
 | Snapshot complete after its tick | at most 1,024 cycles | 377 cycles | 377 cycles on the RTL | bench `test=workload` |
-| Function | every bench run passes | 16 of 16 on the patched RTL; gate-level 24 of 24 | 16 of 16 on the RTL (the clear test in `test=regs`); gate-level not yet run | sign-off run (`--only`, CI) |
+| Function | every bench run passes | 16 of 16 on the patched RTL; gate-level 24 of 24 | 16 of 16 on the RTL of commit a25ef1a (with the register reset case in `test=regreset`); gate-level not yet run | sign-off run (`--only`, CI) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | 29 of 30, 20 of 20; the same survivor | CI |
-| Cells | about 47,000 | 48,644 synthesized; 57,693 standard cells | 48,668 cells in Yosys's report (release 1.3's synthesis: 48,644 in sign-off's count); final count not yet | synthesis |
-| Spare cells | 1 to 3% of the standard cells, a cluster within about 30 um of every register | none | 1,206 in 34 clusters (2.1% of release 1.2's 57,668 standard cells), every register within 30.0 um of a cluster centre on release 1.2's placement | `flow/spare_map.txt`, `make checks` (`check-spares`) |
-| Setup, `func` SS/TT/FF; `shift` | WNS 0, aim +10 ps at SS | +15.2 / +204.6 / +293.2 ps; +4.6 ns or more | not yet (run 20's routed database +21.3 ps at WC with the flow's extraction, before its repair rounds) | sign-off run |
+| Cells | about 47,000 | 48,644 synthesized; 57,693 standard cells | 48,378 synthesized in sign-off's size check (run 23; ceiling 70,500, 1.5 times the planned 47,000); final count not yet | synthesis, sign-off run (`--only size`) |
+| Spare cells | 1 to 3% of the standard cells, a cluster within about 30 um of every register | none | 1,206 in 34 clusters (2.1% of release 1.2's 57,668 standard cells), every register within 30.0 um of a cluster centre on release 1.2's placement and within 31.7 um on run 23's routed database, where the spare check passes | `flow/spare_map.txt`, `make checks` (`check-spares`) |
+| Setup, `func` SS/TT/FF; `shift` | WNS 0, aim +10 ps at SS | +15.2 / +204.6 / +293.2 ps; +4.6 ns or more | not yet (run 23's routed database +23.3 ps at WC with the flow's extraction, before its repair rounds) | sign-off run |
 | Hold, SS/TT/FF | 0, aim +5 ps at FF | +30.4 / +23.1 / +10.4 ps | not yet | sign-off run |
-| Clock network input pins | at most 100 ps at TT (aim of this release) | 90 over 100 ps, 266.2 ps at worst | run 20's routed database: 17 over 100 ps, 122.7 ps at worst; with the trunk nets' resistance halved in its SPEF (probe) 0 over 100 ps, 67.9 ps at worst; run 22 not yet | `make checks` (`check-clock-slew`) |
+| Clock network input pins | at most 100 ps at TT (aim of this release) | 90 over 100 ps, 266.2 ps at worst | run 20's routed database: 17 over 100 ps, 122.7 ps at worst; run 23's: 146.7 ps at worst; the trunk nets at double width could not be routed (run 23); run 24's trunk repeaters not yet measured | `make checks` (`check-clock-slew`) |
 | Register clock pins | 60 ps | 47.7 ps at TT | not yet | sign-off run |
 | Port registers from the mean | 55.6 ps, aim 50 | 51.3 ps at SS | not yet | sign-off run |
-| Data slew | 320 ps (Liberty), aim 304 ps at SS | 315.8 ps at SS | not yet | `make checks` (`check-data-slew`), sign-off run |
+| Data slew | 320 ps (Liberty), aim 304 ps at SS | 315.8 ps at SS | not yet (run 23's routed database before its repair rounds: 352.8 ps, 68 pins over 304) | `make checks` (`check-data-slew`), sign-off run |
 | Hold cells | aim not above release 1.2's 10.0% | 5,771 (10.0%) | not yet | `hold_kinds.py` |
 | Power at 900 MHz (workload) | figure | 142.8 mW at TT, clock network 7.54 mW | not yet | sign-off run |
 | Static IR drop | at most 2.5% | 1.11% VDD, 1.14% VSS | not yet | sign-off run |
 | SLVT share, strap share, GDS layers | at most 35%; at most 25%; nothing above M7 | 0.5%; 14.3% and 11.7%; M7 | not yet | `make checks` |
-| Scan | 12 chains | 11 chains of 1,256 or 1,257 flops and one of 59 | the same chains at the tree stage, 109 spare flops on none | tree stage, `make checks` |
-| Repeat under load | every stage, the GDS and the views equal the development build's | the tree stage repeats only on an idle machine | runs 20 to 22: the two builds, made at different times beside other runs, give equal databases from synthesis through the global route in run 21, an equal detailed route in run 20 (`5_2_route.odb`, `5_3_fillcell.odb`), equal violation counts after each of run 21's eleven route passes, an equal tree stage and ECO repair report in run 22; run 22's global-route databases differ in pin-access pattern indices only (open); the final database, the GDS and the views not yet compared | `make check-rebuild` |
-| CI | about 20 minutes | 1,765 s at its last landing | 1,402 s at the landing of commit 28a0a4b | CI |
+| Scan | 12 chains | 11 chains of 1,256 or 1,257 flops and one of 59 | the same chains at run 23's tree stage, 109 spare flops on none | tree stage, `make checks` |
+| `scan_en` window | setup and hold in every mode (integration notes, Scan: no change from 3.2 ns before to 0.7 ns after an edge) | not measured (run 9's figures at the pin only) | run 23's routed database: 2.89 ns before to 0.56 ns after a `clk` edge at SS (1.80 and 0.40 at FF), 0.85 ns before a `reg_clk` edge; release database not yet | `make checks` (`check-scan-en`) |
+| Repeat under load | every stage, the GDS and the views equal the development build's | the tree stage repeats only on an idle machine | run 23: the two builds, side by side, give equal databases from synthesis through the detailed route, the global route's included (on one thread; run 22's differed in pin-access pattern indices), and equal routed-ECO reports and route markers; the final database, the GDS and the views not yet compared | `make check-rebuild` |
+| CI | about 20 minutes | 1,765 s at its last landing | 1,545 s at the landing of commit 450240c | CI |
 
 Release 1.3's figures come from run 17 (its `--record` run) and run 19 (its
 release run at commit ba9a28c, which repeated them). Release 2.0's come from
-run 20's stages as far as they had run, and from the function checks on the
-RTL of commit 4c7800d. The command reports the die as its bounding box
+run 23's stages as far as they had run (commits a25ef1a to da78af9, the
+routed database before its repairs, measured with the routed ECO's
+extraction), from run 20's where a row says so, and from the function checks
+(`signoff run --only lock,design,bench,coverage,mutants`) on the RTL of
+commit a25ef1a. The command reports the die as its bounding box
 (`die_area_um2` 71,442), not the L. Each run's record under `runs/` gives its
 inputs and excerpts, `signoff/pending` lists what is still open, and the
 release notes (`doc/release.rst`) give the changes of each release and its
@@ -99,7 +106,8 @@ views.
 
 The RTL was frozen at commit e132dbb for releases 1.0 to 1.2. Release 2.0's
 RTL, bench and reference model are release 1.3's function, copied from the
-locked files at commit 4c7800d; no other RTL change is made. The outline was
+locked files at commit 4c7800d, with one mend in the register port (commit
+a25ef1a, run 23's record) and the bench case that fails without it. The outline was
 sized from the first frozen netlist and is fixed: a bounding box of 378 x 189
 um with the north-east notch from (126, 104) to (378, 189), 30.0% of the box;
 the L has 50,022 um2 and its core 47,577 um2. From here an RTL change needs a
@@ -107,15 +115,22 @@ reason from a report, a review or a failing test, recorded under `runs/`.
 
 ## Closed
 
-- Release 2.0's flow (commits b014cb3, 5bdba68 and c96e1c5): spare clusters placed after global
+- Release 2.0's flow (commits b014cb3 to 25eb73d): spare clusters placed after global
   placement from a committed map, with their own check; spare flops passed
   over by the stitch, the re-stitch and the scan-shift check; dead scan
   buffers removed in net-name order; the last trunk level's repeaters at the
   centre of their leaves, a clock root repeater and macro taps within 60 um;
   long data nets split halfway in the second repair round; clock trunk nets
-  over 70 ps at WC at double width and spacing on M4 to M7 in the routed ECO;
-  seven threads for every stage; stage stamps that follow content only. Trial
-  trees, the probes and the causes are in run 20's record.
+  over 85 ps at WC given a repeater halfway to their far loads in the routed
+  ECO (not yet seen through a whole run); seven threads for every stage but
+  the global route, which runs on one; stage stamps that follow content
+  only; routing sessions that go on from the pins a stopped run listed.
+  Trial trees, the probes and the causes are in the records of runs 20 and 23.
+- The register port's mend (commit a25ef1a): no reset on the request fields
+  and the response, with a bench case (`test=regreset`) that fails on the
+  RTL before it (20 errors) and passes on it.
+- The `scan_en` window check (`tests/check_scan_en.tcl`, `make checks`),
+  seen failing on a window of zero; the integration notes give the window.
 - Stage fingerprints with the GDS (dates masked) and the views
   (`tests/check_rebuild.sh`, `make check-rebuild`), seen failing on run 18's
   build and, in its self-test, on a GDS with one moved shape.
@@ -137,19 +152,25 @@ reason from a report, a review or a failing test, recorded under `runs/`.
 
 ## Open
 
-- Release 2.0's development and release builds, their views, the `--record`
-  run on the development build, the `--release` run on the release build,
-  `make checks`, `make check-views` and `make check-rebuild` (run 21 was
-  in its tree stage when this was written). Until then every release 2.0
-  figure that needs a routed database is open, among them the aims of this
-  release: clock-network slew at most 100 ps at TT (run 20's routed
-  database, before the trunks at double width: 17 pins over, 122.7 ps), data slew at most 304 ps at SS, setup at least +10 ps at SS and hold
-  at least +5 ps at FF, hold cells not above 10.0% on release 1.2's basis,
-  and the port registers' spread against release 1.3's 51.3 ps.
+- Release 2.0's development and release builds to their final databases,
+  their views, the `--record` run on the development build, the `--release`
+  run on the release build, `make checks`, `make check-views` and `make
+  check-rebuild` (run 24 was in its routed ECO when this was written). Until
+  then every release 2.0 figure that needs a final database is open, among
+  them the aims of this release: clock-network slew at most 100 ps at TT
+  (run 23's routed database: 146.7 ps at worst; the trunk repeaters of run
+  24 not yet measured), data slew at most 304 ps at SS, setup at least +10
+  ps at SS and hold at least +5 ps at FF, hold cells not above 10.0% on
+  release 1.2's basis, the port registers' spread against release 1.3's
+  51.3 ps (the trunk repeaters move some registers' clock), and the
+  `scan_en` window on the release database.
+- The routed ECO's route stops on DRT-1231 on pins that the ECO did not
+  change (four sessions in run 23); the cause is not known, and each stop
+  costs a session of 10 to 20 minutes.
 - The spare flops are clocked from `clk`, not tied as planned, because
   sign-off's timing checks list a register with a tied clock pin as
   unclocked (run 20's record).
-- CI took 1,402 s at the landing of commit 28a0a4b, against an aim of about 20 minutes.
+- CI took 1,545 s at the landing of commit 450240c, against an aim of about 20 minutes.
 - Hold cells: release 1.2 and 1.3 had 10.0% of the standard cells, against an
   earlier aim of about 5% (runs 14 and 15 give the attempts and what limits
   them).
@@ -175,7 +196,7 @@ reason from a report, a review or a failing test, recorded under `runs/`.
 | `make signoff` | the flow to GDS, the views, a whole `signoff run` (with `SIGNOFF_ARGS`, for example `--record -j 7`), `make checks`, `make check-views` and `make check-rebuild` |
 | `make views`, `make views-commit`, `make check-views` | the hand-off views of the final database with their manifest, the small ones copied to `views/`, and their own checks |
 | `make pictures` | the floorplan and clock-tree pictures of the final database |
-| `make checks` | the project's own checks on the final database: SLVT share, GDS layers, strap share, scan shift, four-state reset, floorplan, spare cells, clock-network and data slews |
+| `make checks` | the project's own checks on the final database: SLVT share, GDS layers, strap share, scan shift, four-state reset, floorplan, spare cells, clock-network and data slews, the `scan_en` window |
 | `make check-rebuild` | each stage database, the GDS and the views of the build against release 2.0's fingerprints; names the first file that differs |
 | `make eco-diff ECO_NAME=NAME` and the other `eco-*` targets | a functional ECO on the final database (DEVELOPERS.md, section Functional ECOs) |
 
