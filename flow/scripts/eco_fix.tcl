@@ -421,7 +421,16 @@ unset_dont_use [get_lib_cells $delay_cells]
 set cells_now [llength [$block getInsts]]
 set room [expr { max(0, $max_cells - ($cells_now - $cells_before)) }]
 set percent [expr { 100.0 * $room / $cells_now }]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent -verbose
+# The hold repair stops at the round's cell limit with RSZ-0060, which this OpenSTA
+# raises as an error, after the buffers it inserted (run 24: 298 buffers behind trunk
+# repeaters in the copy arbiter, worst hold slack +9.3 ps at BC against the 10 ps margin);
+# the round then goes on with them, and the report shows the hold that is left.
+if { [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent -verbose } message] } {
+  if { ![string match "*RSZ-0060*" $message] } {
+    error $message
+  }
+  fix_log $report "hold repair stopped at the cell limit of the round ($max_cells cells)"
+}
 fix_summary $report "after hold repair"
 split_long_nets $block $data_slew $split_master $report
 fix_summary $report "after long data nets were split again"
