@@ -419,7 +419,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 fix_summary $report "after setup repair"
 unset_dont_use [get_lib_cells $delay_cells]
 set cells_now [llength [$block getInsts]]
-set room [expr { max(0, $max_cells - ($cells_now - $cells_before)) }]
+# the repair may insert one buffer more than the percentage gives (run 24: 298 for a room
+# of 297), so one cell of the room is kept back
+set room [expr { max(0, $max_cells - ($cells_now - $cells_before) - 1) }]
 set percent [expr { 100.0 * $room / $cells_now }]
 # The hold repair stops at the round's cell limit with RSZ-0060, which this OpenSTA
 # raises as an error, after the buffers it inserted (run 24: 298 buffers behind trunk
