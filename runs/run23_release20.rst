@@ -206,3 +206,114 @@ from run 23's routed database at 15:33:
    after hold repair BC: setup WNS 260.3 TNS 0.0 ps, hold WNS 15.0 TNS 0.0 ps
    cells added 1544, resized 11
    nets to route again: 2814
+
+The route stopped twice on DRT-1231 (``D`` of
+``u_snap_buffer.g_order[273].instrument_q[7]``, which also stopped run 23's
+first session, and ``SI`` of a lane-1 copy register) and routed the 2,816
+nets to 0 markers in its third session (12.3 min), at 16:11 in both builds,
+with equal lists, reports and databases (``5_4_eco_placed.odb``
+``032a70b6``, ``5_4_eco.odb`` ``5365da26``).
+
+On ``5_4_eco.odb`` with the second round's extraction (``5_5_eco_fix.spef``):
+
+::
+
+   check_slews: TT clock network input pins 4634, worst 82.8 ps
+     clock TT   82.8 ps  buffer  wire11748/A (BUFx16f_ASAP7_75t_SL, net trunk_split_net_517093)
+     clock TT   79.6 ps  buffer  clkbuf_leaf_24_u_lane1.u_pipe.result_clk/A (BUFx24_ASAP7_75t_L, ...)
+     clock TT   77.8 ps  buffer  clkbuf_leaf_14_clk_regs/A (BUFx24_ASAP7_75t_L, net clknet_3_0_0_clk_regs)
+   check_slews: TT clock network pins over 100 ps: 0
+   check_slews: SS clock network input pins 4634, worst 86.1 ps
+   check_slews: SS data input pins 145856, worst 319.6 ps
+     data SS  319.6 ps  place10135/A (net net10135)
+     data SS  304.0 ps  u_snap_buffer.g_slice\[1\].write_data_q\[43\]$_DFF_P_/D (net net8692)
+   check_slews: SS data pins over 304 ps: 2
+
+So the repeaters bring the clock network from 146.7 ps to 82.8 ps at TT,
+with no pin over 100 ps, before the second round. The two data nets over
+304 ps are among the three that the second round splits.
+
+The second round (``eco_fix.tcl``) then stopped in both builds:
+
+::
+
+   routed WC: setup WNS 2.7 TNS 0.0 ps, hold WNS 10.5 TNS 0.0 ps
+   routed BC: setup WNS 289.4 TNS 0.0 ps, hold WNS -9.6 TNS -142.4 ps
+   long net net10135: 1 of 1 loads behind slew_split_0, 107.6 um from the driver to the farthest
+   long net net10143: 1 of 1 loads behind slew_split_1, 110.4 um from the driver to the farthest
+   long net net8692: 1 of 1 loads behind slew_split_2, 114.5 um from the driver to the farthest
+   after setup repair WC: setup WNS 7.7 TNS 0.0 ps, hold WNS 10.5 TNS 0.0 ps
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 298 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The trunk repeaters delay the clock of the registers behind them, and the
+routed hold at BC fell to -9.6 ps, mostly on the copy arbiter's queue 0
+registers. The hold repair reached the round's limit of 300 new cells with
+the worst hold slack at +9.3 ps against its 10 ps margin, and this OpenSTA
+raises that as an error. Commit 51175f5 lets the round go on with the
+buffers it inserted, and both builds started the second round again at
+16:16.
+
+The second attempt went through the hold repair (the worst hold at BC
++9.3 ps, setup at WC +7.7 ps, before the round's route) and stopped on the
+round's own count:
+
+::
+
+   hold repair stopped at the cell limit of the round (300 cells)
+   after hold repair WC: setup WNS 7.7 TNS 0.0 ps, hold WNS 27.4 TNS 0.0 ps
+   after hold repair BC: setup WNS 288.9 TNS 0.0 ps, hold WNS 9.3 TNS 0.0 ps
+   Error: eco_fix.tcl, 445 ECO fix: 301 cells added, more than the 300 allowed
+
+The three long-net splits left a room of 297 cells, and the repair inserted
+298. Commit f34f188 keeps one cell of the room back, and both builds
+started the second round again at 16:33.
+
+The third attempt routed the second round's 602 nets to 0 markers in one
+session (12.1 min, cells added 300, hold +9.3 ps at BC and setup +7.7 ps at
+WC before its route), and the final stage ended at 16:51. Both builds'
+``5_5_eco_fix.odb`` (``50026cc5``) and ``6_final.odb`` (``51eff836``) are
+equal.
+
+Run 24's final database
+=======================
+
+The project's checks of ``make checks`` on ``6_final.odb``, each run by its
+own target with the final stage's extraction (``6_final.spef``) standing in
+for the views' SPEF (one set of rules serves every corner); the views were
+not built:
+
+::
+
+   check_slews: TT clock network input pins 4634, worst 82.8 ps
+     clock TT   82.8 ps  buffer  wire11748/A (BUFx16f_ASAP7_75t_SL, net trunk_split_net_517093)
+   check_slews: TT clock network pins over 100 ps: 0
+   check_slews: SS clock network input pins 4634, worst 86.1 ps
+   check_slews: SS data input pins 146156, worst 287.0 ps
+     data SS  287.0 ps  u_snap_buffer.g_slice\[0\].write_data_q\[82\]$_DFF_P_/D (net append_record\[82\])
+   check_slews: SS data pins over 304 ps: 0
+   check_scan_en: SS clk before 2.891 ns (limit 3.200) at u_snap_buffer.g_order[150].u_row_gate.u_icg/SE
+   check_scan_en: SS clk after 0.535 ns (limit 0.700) at u_lane1.u_pipe.result_record_q[5]$_DFF_P_/SE
+   check_scan_en: SS reg_clk before 0.848 ns, after -0.347 ns
+   check_scan_en: FF clk before 1.803 ns, after 0.372 ns; reg_clk before 0.529 ns, after -0.222 ns
+   check_scan_en: SS pass / FF pass; self-test: PASS the check fails a window of zero
+   spares: PASS 1206 spares in 34 clusters, 0 problems (farthest register 31.7 um, aim 30)
+   vt_share: PASS SLVT 0.4% of 60286 cells (limit 35%)
+   strap_share: PASS M6 14.3%, M7 11.7% (limit 25%)
+   gds_layers: PASS top metal M7
+
+A quick OpenSTA session on the same database and SPEF with the ``func``
+constraints (not the sign-off run) reads setup -27.1 ps at SS and hold
++5.3 ps at FF (setup +272.3 ps at FF, hold +19.4 ps at SS). The setup miss
+runs from ``snap_ready`` through two hold buffers of the routed ECO
+(``hold18924``, ``hold18170``, 199 ps together) to
+``u_regs.increments_q[16]``, whose clock arrives 431.1 ps after the edge
+against the 538.2 ps mean that the port's input delay counts from. So the
+trunk repeaters and the hold repair left a port path 27 ps short at SS,
+where the flow's own reports, with the second round's estimates for its
+changed nets, read +7.7 ps at WC. Not yet run on this database: the views,
+the ``--record`` and ``--release`` sign-off runs, ``check-scan-shift``,
+``check-reset-x``, ``check-floorplan``, ``check-views``, the fingerprint
+list and ``check-rebuild``, the hold-cell share, the port registers' spread
+and the clock network's power.

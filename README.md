@@ -41,14 +41,18 @@ global route's too now that it runs on one thread. Its routed database reads
 146.7 ps at worst on the clock network at TT and 352.8 ps on data pins at
 SS, before the repair rounds. Its routed ECO gave 19 clock trunk nets twice
 the width, and the router left 249 `RECTONLY` markers on them after 20
-passes, equal in both builds; the rule was withdrawn. Run 24 (commit
-25eb73d) gives the 13 trunk nets over 85 ps at WC a repeater halfway to
-their far loads instead; both builds were in its routed ECO's route when
-this was written, and every run stops when this session lands. So no release
-2.0 figure below comes from a final database, and the `--record` and
-`--release` sign-off runs, `make checks`, `make check-views` and `make
-check-rebuild` on release 2.0 have not been run. `signoff/pending` lists the
-two checks that cannot pass before then. Record: `runs/run23_release20.rst`
+passes, equal in both builds; the rule was withdrawn. Run 24 (commits
+25eb73d to f34f188) gives the 13 trunk nets over 85 ps at WC a repeater
+halfway to their far loads instead, and reached release 2.0's first final
+database, equal in both builds (`6_final.odb`). On it, with its own
+extraction, the clock network reads 82.8 ps at worst at TT (no pin over 100
+ps), data pins 287.0 ps at SS, and the `scan_en` window, spare, SLVT, strap
+and layer checks pass. A quick OpenSTA session with the `func` constraints
+reads setup -27.1 ps at SS, on a path from `snap_ready` through two hold
+buffers of the routed ECO, and hold +5.3 ps at FF. The views, the
+`--record` and `--release` sign-off runs, the other steps of `make checks`,
+`make check-views` and `make check-rebuild` have not been run on it.
+`signoff/pending` lists the two checks that cannot pass before then. Record: `runs/run23_release20.rst`
 (runs 23 and 24; runs 20 to 22 in `runs/run20_release20_dev.rst`).
 
 **Release 1.3 (commit ba9a28c): signed off.** Release 1.3 clears
@@ -74,27 +78,27 @@ as that commit's README and DEVELOPERS.md say.
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; one equivalent survivor | 29 of 30, 20 of 20; the same survivor | CI |
 | Cells | about 47,000 | 48,644 synthesized; 57,693 standard cells | 48,378 synthesized in sign-off's size check (run 23; ceiling 70,500, 1.5 times the planned 47,000); final count not yet | synthesis, sign-off run (`--only size`) |
-| Spare cells | 1 to 3% of the standard cells, a cluster within about 30 um of every register | none | 1,206 in 34 clusters (2.1% of release 1.2's 57,668 standard cells), every register within 30.0 um of a cluster centre on release 1.2's placement and within 31.7 um on run 23's routed database, where the spare check passes | `flow/spare_map.txt`, `make checks` (`check-spares`) |
-| Setup, `func` SS/TT/FF; `shift` | WNS 0, aim +10 ps at SS | +15.2 / +204.6 / +293.2 ps; +4.6 ns or more | not yet (run 23's routed database +23.3 ps at WC with the flow's extraction, before its repair rounds) | sign-off run |
-| Hold, SS/TT/FF | 0, aim +5 ps at FF | +30.4 / +23.1 / +10.4 ps | not yet | sign-off run |
-| Clock network input pins | at most 100 ps at TT (aim of this release) | 90 over 100 ps, 266.2 ps at worst | run 20's routed database: 17 over 100 ps, 122.7 ps at worst; run 23's: 146.7 ps at worst; the trunk nets at double width could not be routed (run 23); run 24's trunk repeaters not yet measured | `make checks` (`check-clock-slew`) |
+| Spare cells | 1 to 3% of the standard cells, a cluster within about 30 um of every register | none | 1,206 in 34 clusters (2.1% of release 1.2's 57,668 standard cells), every register within 30.0 um of a cluster centre on release 1.2's placement and within 31.7 um on run 24's final database, where the spare check passes | `flow/spare_map.txt`, `make checks` (`check-spares`) |
+| Setup, `func` SS/TT/FF; `shift` | WNS 0, aim +10 ps at SS | +15.2 / +204.6 / +293.2 ps; +4.6 ns or more | not yet; run 24's final database, quick OpenSTA session with the `func` constraints: -27.1 ps at SS (`snap_ready` to `u_regs.increments_q[16]`), +272.3 ps at FF | sign-off run |
+| Hold, SS/TT/FF | 0, aim +5 ps at FF | +30.4 / +23.1 / +10.4 ps | not yet; run 24's final database, the same quick session: +19.4 ps at SS, +5.3 ps at FF | sign-off run |
+| Clock network input pins | at most 100 ps at TT (aim of this release) | 90 over 100 ps, 266.2 ps at worst | run 24's final database: 0 over 100 ps, 82.8 ps at worst at TT (86.1 ps at SS) with the trunk repeaters (run 23's routed database: 146.7 ps; the trunk nets at double width could not be routed) | `make checks` (`check-clock-slew`) |
 | Register clock pins | 60 ps | 47.7 ps at TT | not yet | sign-off run |
 | Port registers from the mean | 55.6 ps, aim 50 | 51.3 ps at SS | not yet | sign-off run |
-| Data slew | 320 ps (Liberty), aim 304 ps at SS | 315.8 ps at SS | not yet (run 23's routed database before its repair rounds: 352.8 ps, 68 pins over 304) | `make checks` (`check-data-slew`), sign-off run |
+| Data slew | 320 ps (Liberty), aim 304 ps at SS | 315.8 ps at SS | run 24's final database: 287.0 ps at SS, 0 pins over 304 | `make checks` (`check-data-slew`), sign-off run |
 | Hold cells | aim not above release 1.2's 10.0% | 5,771 (10.0%) | not yet | `hold_kinds.py` |
 | Power at 900 MHz (workload) | figure | 142.8 mW at TT, clock network 7.54 mW | not yet | sign-off run |
 | Static IR drop | at most 2.5% | 1.11% VDD, 1.14% VSS | not yet | sign-off run |
-| SLVT share, strap share, GDS layers | at most 35%; at most 25%; nothing above M7 | 0.5%; 14.3% and 11.7%; M7 | not yet | `make checks` |
+| SLVT share, strap share, GDS layers | at most 35%; at most 25%; nothing above M7 | 0.5%; 14.3% and 11.7%; M7 | run 24's final database: 0.4% of 60,286 cells; 14.3% and 11.7%; M7 | `make checks` |
 | Scan | 12 chains | 11 chains of 1,256 or 1,257 flops and one of 59 | the same chains at run 23's tree stage, 109 spare flops on none | tree stage, `make checks` |
-| `scan_en` window | setup and hold in every mode (integration notes, Scan: no change from 3.2 ns before to 0.7 ns after an edge) | not measured (run 9's figures at the pin only) | run 23's routed database: 2.89 ns before to 0.56 ns after a `clk` edge at SS (1.80 and 0.40 at FF), 0.85 ns before a `reg_clk` edge; release database not yet | `make checks` (`check-scan-en`) |
-| Repeat under load | every stage, the GDS and the views equal the development build's | the tree stage repeats only on an idle machine | run 23: the two builds, side by side, give equal databases from synthesis through the detailed route, the global route's included (on one thread; run 22's differed in pin-access pattern indices), and equal routed-ECO reports and route markers; the final database, the GDS and the views not yet compared | `make check-rebuild` |
+| `scan_en` window | setup and hold in every mode (integration notes, Scan: no change from 3.2 ns before to 0.7 ns after an edge) | not measured (run 9's figures at the pin only) | run 24's final database: 2.89 ns before to 0.54 ns after a `clk` edge at SS (1.80 and 0.37 at FF), 0.85 ns before a `reg_clk` edge; released database not yet | `make checks` (`check-scan-en`) |
+| Repeat under load | every stage, the GDS and the views equal the development build's | the tree stage repeats only on an idle machine | runs 23 and 24: the two builds, side by side, give equal databases at every stage from synthesis to the final database (`6_final.odb`), the global route's included (on one thread; run 22's differed in pin-access pattern indices); the GDS and the views not yet compared, no fingerprint list yet | `make check-rebuild` |
 | CI | about 20 minutes | 1,765 s at its last landing | 1,545 s at the landing of commit 450240c | CI |
 
 Release 1.3's figures come from run 17 (its `--record` run) and run 19 (its
 release run at commit ba9a28c, which repeated them). Release 2.0's come from
-run 23's stages as far as they had run (commits a25ef1a to da78af9, the
-routed database before its repairs, measured with the routed ECO's
-extraction), from run 20's where a row says so, and from the function checks
+run 24's final database (commit f34f188; the project's checks run one by
+one with the final stage's extraction, the timing from a quick OpenSTA
+session, not from a sign-off run), and from the function checks
 (`signoff run --only lock,design,bench,coverage,mutants`) on the RTL of
 commit a25ef1a. The command reports the die as its bounding box
 (`die_area_um2` 71,442), not the L. Each run's record under `runs/` gives its
@@ -122,7 +126,8 @@ reason from a report, a review or a failing test, recorded under `runs/`.
   centre of their leaves, a clock root repeater and macro taps within 60 um;
   long data nets split halfway in the second repair round; clock trunk nets
   over 85 ps at WC given a repeater halfway to their far loads in the routed
-  ECO (not yet seen through a whole run); seven threads for every stage but
+  ECO (run 24); a second round that goes on when its hold repair reaches
+  its cell limit; seven threads for every stage but
   the global route, which runs on one; stage stamps that follow content
   only; routing sessions that go on from the pins a stopped run listed.
   Trial trees, the probes and the causes are in the records of runs 20 and 23.
@@ -152,18 +157,17 @@ reason from a report, a review or a failing test, recorded under `runs/`.
 
 ## Open
 
-- Release 2.0's development and release builds to their final databases,
-  their views, the `--record` run on the development build, the `--release`
-  run on the release build, `make checks`, `make check-views` and `make
-  check-rebuild` (run 24 was in its routed ECO when this was written). Until
-  then every release 2.0 figure that needs a final database is open, among
-  them the aims of this release: clock-network slew at most 100 ps at TT
-  (run 23's routed database: 146.7 ps at worst; the trunk repeaters of run
-  24 not yet measured), data slew at most 304 ps at SS, setup at least +10
-  ps at SS and hold at least +5 ps at FF, hold cells not above 10.0% on
-  release 1.2's basis, the port registers' spread against release 1.3's
-  51.3 ps (the trunk repeaters move some registers' clock), and the
-  `scan_en` window on the release database.
+- Release 2.0's sign-off: run 24's final database (equal in both builds)
+  has no views, `--record` or `--release` run, full `make checks`, `make
+  check-views`, fingerprint list or `make check-rebuild` yet. A quick
+  OpenSTA session reads setup -27.1 ps at SS with the `func` constraints,
+  on a path from `snap_ready` through two hold buffers of the routed ECO to
+  a register whose clock arrives 107 ps before the mean, so the setup aim
+  (+10 ps at SS) and WNS 0 are not met; hold reads +5.3 ps at FF. Open as
+  well: hold cells against 10.0% on release 1.2's basis, the port
+  registers' spread against release 1.3's 51.3 ps (the trunk repeaters move
+  some registers' clock), the clock network's power, and the `scan_en`
+  window of a released database.
 - The routed ECO's route stops on DRT-1231 on pins that the ECO did not
   change (four sessions in run 23); the cause is not known, and each stop
   costs a session of 10 to 20 minutes.
