@@ -58,8 +58,9 @@ flow that makes it:
   final database. They create cells, so a metal-only ECO needs an apply step
   of its own that only reconnects spares.
 
-Release 2.0 is not yet signed off: its builds (runs 20 to 24) had not
-reached their final databases when these notes were written.
+Release 2.0 is not yet signed off: run 24 reached its first final database,
+which has not been through the sign-off runs, and a quick timing session
+on it reads setup -27.1 ps at SS on one port path.
 
 Release 1.3 stays buildable from its own commit, ba9a28c: a fresh clone of
 that commit with an empty ``build/`` and ``make signoff``, with the machine

@@ -365,17 +365,17 @@ records below give the cause and the fix of each run that decided something.
      - `Run 23 <run23_release20.rst>`_
    * - 24
      - as run 23 (25eb73d)
-     - routed ECO with trunk repeaters, running when recorded
-     - +19.2 at WC after the ECO's hold repair (before its route)
-     - 0
-     - +15.0 at BC after the ECO's hold repair (before its route)
+     - final database (equal in both builds)
+     - -27.1 at SS (quick OpenSTA session, ``func``, final SPEF)
+     - not measured
+     - +5.3 at FF (same session)
      - 0 (run 23's global route)
-     - 0 (run 23's detailed route)
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - 0 (ECO and second round routes)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
      - `Run 24 <run23_release20.rst>`_ (same record)
 
 Probes that changed no design: `hold ECO routing and estimated hold
