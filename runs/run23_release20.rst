@@ -317,3 +317,14 @@ the ``--record`` and ``--release`` sign-off runs, ``check-scan-shift``,
 ``check-reset-x``, ``check-floorplan``, ``check-views``, the fingerprint
 list and ``check-rebuild``, the hold-cell share, the port registers' spread
 and the clock network's power.
+
+.. figure:: run24_floorplan.png
+
+   Run 24's final database (``6_final.odb``), drawn by
+   ``flow/scripts/floorplan_picture.py`` (``make pictures``): macros
+   outlined in black on the light grey rows, standard cells coloured by unit.
+
+.. figure:: run24_clock_tree.png
+
+   The clock tree of the same database, drawn by the same script in the same
+   run.
