@@ -41,9 +41,13 @@ FLOW_ECO_ENABLE := 1
 # same gate, then slew, setup and hold repair with at most ECO_FIX_MAX_CELLS new cells, and
 # data nets with a load above ECO_FIX_DATA_SLEW (ps, WC, extracted) split halfway, which
 # keeps sign-off's data slews 5% inside the 320 ps Liberty limit. Only the changed nets
-# lose their wires (eco_fix_route.tcl).
+# lose their wires (eco_fix_route.tcl). The round reads the port budgets again from the
+# tree as the ECO left it, and its hold repair keeps ECO_FIX_HOLD_SETUP_MARGIN (ps, WC) of
+# setup slack on the paths it delays, since the new cells' nets have no wires yet. Run 24's
+# routed ECO read so had 362 endpoints under the hold margin at BC, hence the larger limit.
 FLOW_FIX_SETTINGS := ECO_FIX_CLOCK_SLEW=55 ECO_FIX_CLOCK_SHIFT=20 ECO_FIX_SETUP_MARGIN=5 \
-  ECO_FIX_HOLD_MARGIN=10 ECO_FIX_MAX_CELLS=300 ECO_FIX_DRT_END_ITER=20 ECO_FIX_DATA_SLEW=290
+  ECO_FIX_HOLD_MARGIN=10 ECO_FIX_HOLD_SETUP_MARGIN=50 ECO_FIX_MAX_CELLS=500 ECO_FIX_DRT_END_ITER=20 \
+  ECO_FIX_DATA_SLEW=290
 FLOW_FIX_ENABLE := 1
 
 # A routing session of the ECO or the second round that the router stops with DRT-1231

@@ -16,7 +16,11 @@
 #      ECO_FIX_MAX_CELLS new cells in all.
 # Writes 5_5_eco_fix_placed.odb, in which the nets that changed have lost their wires.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_FIX_INPUT) 5_1_grt.sdc
+# The SDC is read again below, once the parasitics are in: the stage SDCs from the tree on
+# (5_1_grt.sdc) fix each port budget's reference register as the tree stood then, and the
+# ECO's trunk repeaters moved those registers against the mean arrival that sign-off counts
+# from. The synthesis SDC has no reference pins, which OpenSTA cannot replace.
+load_design $::env(ECO_FIX_INPUT) 1_synth.sdc
 set_propagated_clock [all_clocks]
 # load_design leaves the don't-use list to the stage scripts; without it repair_design
 # buffered long wires with the HB1xp67 delay cell (six of its eight new buffers on run 10,
@@ -149,6 +153,12 @@ proc clock_shift_fits { sink shift } {
 foreach corner { WC BC } {
   read_spef -corner $corner $spef
 }
+# Port budgets from the mean clock arrival of this database at each corner, as sign-off
+# reads them. On run 24's routed ECO the frozen reference register read input hold at BC
+# about 10 ps better than the mean does (snap_ready: +9.0 against -0.9 ps).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 fix_summary $report "routed"
 set setup_before [sta::worst_slack -max -corner WC]
 set hold_before [sta::worst_slack -min -corner BC]
@@ -427,7 +437,14 @@ set percent [expr { 100.0 * $room / $cells_now }]
 # raises as an error, after the buffers it inserted (run 24: 298 buffers behind trunk
 # repeaters in the copy arbiter, worst hold slack +9.3 ps at BC against the 10 ps margin);
 # the round then goes on with them, and the report shows the hold that is left.
-if { [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent -verbose } message] } {
+# A new delay cell's nets have no wires yet, so its own load and the slew it gives its
+# loads are read short: on run 24 an HB4 that the hold repair put behind the snap_ready
+# port read 78 ps with +17.7 ps of setup left at WC, and 114 ps with -27.1 ps at SS once
+# routed (the loads' slew added 18 ps more). The hold repair therefore keeps
+# ECO_FIX_HOLD_SETUP_MARGIN of setup slack at WC on the paths that it delays.
+set hold_setup_margin $::env(ECO_FIX_HOLD_SETUP_MARGIN)
+if { [catch { repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+                -max_buffer_percent $percent -verbose } message] } {
   if { ![string match "*RSZ-0060*" $message] } {
     error $message
   }
