@@ -45,7 +45,10 @@ FLOW_ECO_ENABLE := 1
 # tree as the ECO left it, and its hold repair keeps ECO_FIX_HOLD_SETUP_MARGIN (ps, WC) of
 # setup slack on the paths it delays, since the new cells' nets have no wires yet. Run 24's
 # routed ECO read so had 362 endpoints under the hold margin at BC, hence the larger limit.
-FLOW_FIX_SETTINGS := ECO_FIX_CLOCK_SLEW=55 ECO_FIX_CLOCK_SHIFT=20 ECO_FIX_SETUP_MARGIN=5 \
+# ECO_FIX_SETUP_MARGIN is the +10 ps setup aim at SS with 5 ps for the route: run 25's
+# round, at 5, left +7.7 ps at WC (+8.4 ps at sign-off) on a snapshot-buffer write register
+# behind an HB4 delay cell of 129 ps at SS, which the round shrinks only on paths under it.
+FLOW_FIX_SETTINGS := ECO_FIX_CLOCK_SLEW=55 ECO_FIX_CLOCK_SHIFT=20 ECO_FIX_SETUP_MARGIN=15 \
   ECO_FIX_HOLD_MARGIN=10 ECO_FIX_HOLD_SETUP_MARGIN=50 ECO_FIX_MAX_CELLS=500 ECO_FIX_DRT_END_ITER=20 \
   ECO_FIX_DATA_SLEW=290
 FLOW_FIX_ENABLE := 1
