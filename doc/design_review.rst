@@ -636,8 +636,9 @@ before work began. Its five findings are F1 to F5.
        stage, global-route databases that differed in pin-access pattern
        indices. Run 23 (global route on one thread): equal databases from
        synthesis through the detailed route, equal routed-ECO reports and
-       route markers; the final stages, the GDS and the views are not yet
-       compared
+       route markers. Runs 24 and 25: equal databases through the final
+       stage; runs 25 and 26: the release build gives the 36 files of the development
+       build's list, the GDS and the views included, equal
    * - F2
      - Spares in the R flavour cannot be placed: the flow loads only the
        L and SL flavours and the sign-off configuration lists only their
@@ -686,7 +687,8 @@ before work began. Its five findings are F1 to F5.
      - The share is reported on release 1.2's basis, the standard cells
        without spares and their tie cells, beside the share of all cells.
      - ``flow/scripts/hold_kinds.py``
-     - release 1.2's final database gives 10.0% on both bases
+     - release 1.2's final database gives 10.0% on both bases; release
+       2.0's (run 26) 12.0% without spares and 11.8% of all cells
 
 One further case was found during the work. The plan tied a spare flop's
 clock low, outside the tree, but sign-off's timing checks want

@@ -58,9 +58,26 @@ flow that makes it:
   final database. They create cells, so a metal-only ECO needs an apply step
   of its own that only reconnects spares.
 
-Release 2.0 is not yet signed off: run 24 reached its first final database,
-which has not been through the sign-off runs, and a quick timing session
-on it reads setup -27.1 ps at SS on one port path.
+- **Second repair round.** The round on the routed database reads the port
+  budgets from the tree as the routed ECO left it, as sign-off does, and its
+  hold repair keeps 50 ps of setup at WC on the paths that it delays, since
+  a new cell's nets have no wires yet. Without both, release 2.0's first
+  final database (run 24) missed setup by 27.1 ps at SS behind
+  ``snap_ready``. It shrinks delay cells and repairs setup on every path
+  under 15 ps at WC, the +10 ps aim at SS with 5 ps for its route.
+
+Release 2.0 is signed off on run 26's final database: the ``--record`` run
+ends in SIGNOFF PASS with 29 checks passed, and the ``--release`` run at
+commit 2f583aa in SIGNOFF PASS with its record met (17 of 17). Setup is
++16.8 ps at SS, hold +8.7 ps at FF,
+power 143.5 mW at TT (clock network 8.08 mW), the port registers lie within
+44.5 ps of the mean at SS, and the clock network's input pins are at most
+82.8 ps at TT. Hold cells are 12.0% of the standard cells, against the aim
+of release 1.2's 10.0%. The ``clk`` register mean insertion delay is 499.5
+ps at SS (release 1.2: 422.5 ps): a top level balanced to release 1.2 or 1.3
+must be balanced again (integration notes, Insertion delay). The functional
+ECO scripts and the routed ECO's first round still read the port budgets
+that the flow fixed after the tree.
 
 Release 1.3 stays buildable from its own commit, ba9a28c: a fresh clone of
 that commit with an empty ``build/`` and ``make signoff``, with the machine

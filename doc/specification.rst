@@ -883,7 +883,11 @@ because a database written after an extraction carries altered wires, and
 routes only the nets it changed. A second round on the routed database then
 shrinks delay cells on setup paths, moves far clock sinks to a nearer leaf
 of their clock gate, repairs slew, setup and hold again and routes its own
-changed nets (see the record of run 12). Run 10's tree, which runs 11 and 12
+changed nets (see the record of run 12). From run 25 the second round reads
+the port budgets again from the tree as the routed ECO left it, and its
+hold repair keeps 50 ps of setup on the paths it delays; from run 26 it
+works on every path under 15 ps of setup at WC (see the record of runs 23
+to 26). Run 10's tree, which runs 11 and 12
 keep, also moves each leaf buffer to the centre of its registers, gives each
 macro pair a ``BUFx24`` tap and puts a clock buffer ahead of early port
 registers. In run 12 the hold repair after the tree left 6,687 hold cells,

@@ -377,6 +377,34 @@ records below give the cause and the fix of each run that decided something.
      - not measured
      - not measured
      - `Run 24 <run23_release20.rst>`_ (same record)
+   * - 25
+     - as run 23 (d4921ad)
+     - final database (equal in both builds); ``--record`` and ``--release`` sign-off runs: SIGNOFF PASS; not released (setup aim missed)
+     - +8.4 at SS (sign-off run)
+     - 0 (sign-off run)
+     - +8.7 at FF (sign-off run)
+     - 0 (run 23's global route)
+     - 0 (second round's route, one session)
+     - 60,344 standard cells (1,206 of them spares), 10,997 um2
+     - 7,115, 12.0% (``hold_kinds.py``)
+     - not measured
+     - not measured
+     - 143.54 (sign-off run; 8.08 the clock network)
+     - `Run 25 <run23_release20.rst>`_ (same record)
+   * - 26
+     - as run 23 (47f97f5)
+     - release 2.0: final database (equal in both builds); ``--record`` (c7dbb73) and ``--release`` (2f583aa) sign-off runs: SIGNOFF PASS, record 17 of 17
+     - +16.8 at SS (sign-off run)
+     - 0 (sign-off run)
+     - +8.7 at FF (sign-off run)
+     - 0 (run 23's global route)
+     - 0 (second round's route, one session)
+     - 60,344 standard cells (1,206 of them spares), 10,997 um2
+     - 7,115, 12.0% (``hold_kinds.py``)
+     - not measured
+     - not measured
+     - 143.54 (sign-off run; 8.08 the clock network)
+     - `Run 26 <run23_release20.rst>`_ (same record)
 
 Probes that changed no design: `hold ECO routing and estimated hold
 <eco_routing_trial.rst>`_ (on run 7's databases), `hold classes of run 9

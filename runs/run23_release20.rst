@@ -96,13 +96,14 @@ The two builds
      - 12:10
      - ``5_1_grt.odb`` equal (``bc9d12e3``)
 
-On one thread the global route stage took 44 minutes (run 20, seven
-threads: 15 minutes), most of it in pin access. Its databases are equal in
-the two builds, where run 22's differed in pin-access pattern indices.
    * - detailed route and fill (eight passes, 0 markers)
      - 13:30
      - 13:31
      - ``5_2_route.odb`` equal (``6ffd1861``), ``5_3_fillcell.odb`` equal (``a96fb86a``)
+
+On one thread the global route stage took 44 minutes (run 20, seven
+threads: 15 minutes), most of it in pin access. Its databases are equal in
+the two builds, where run 22's differed in pin-access pattern indices.
 
 The detailed route counted the same violations after each pass in both
 builds (28,572, 4,928, 4,058, 363, 35, 1, 1, 0) and took 1 h 22 min.
@@ -328,3 +329,221 @@ and the clock network's power.
 
    The clock tree of the same database, drawn by the same script in the same
    run.
+
+Run 25: the second round against sign-off's port budgets
+========================================================
+
+Sign-off's timing check (``signoff run --only timing``) on run 24's final
+database read the same as the quick session: setup -27.1 ps at SS, hold
++5.3 ps at FF, on four endpoints behind ``snap_ready`` (``u_regs.increments_q[16]``
+-27.1, ``u_drain.index_q[6]`` -19.3, ``u_drain.left_q[8]`` -8.8,
+``u_drain.index_q[7]`` -6.3 ps). All four run through ``hold18924``, an HB4
+delay cell that the second round's hold repair put between the port and its
+input buffer. Two causes, each read on run 24's databases with OpenSTA:
+
+- The second round read its routed input with ``5_1_grt.sdc``, written by the
+  flow after the tree, whose port budgets count from one register
+  (``u_lane0.u_pipe.write_slot_q[1]``) that ``at_mean_arrival`` picked before
+  the routed ECO's trunk repeaters. With the flow's SDC read again on the
+  same database and SPEF, the reference register is another one and the
+  input delays count from about 540 ps at WC instead of 546 ps, and input
+  hold at BC reads about 10 ps worse: ``snap_ready`` to
+  ``u_drain.stored_q[1]`` +9.0 ps with the frozen budgets, -0.9 ps with
+  the budgets of the tree as it stands; the worst hold at BC -15.4 ps
+  instead of -9.6 ps.
+- The hold repair counts a new cell's nets without wires. The same HB4
+  inserted by hand behind the port on the second round's input read 78 ps
+  with +17.7 ps of setup left on ``u_regs.increments_q[16]`` at WC; routed,
+  it reads 114 ps (5.2 fF on its output), the input buffer after it 52 ps
+  instead of 34 ps, and the path -27.1 ps at SS.
+
+Commit d4921ad loads the second round with the synthesis SDC (which has no
+reference pins; OpenSTA cannot replace an input delay that has one), reads
+the flow's SDC again after the extracted parasitics with the tree marked as
+built, gives the hold repair a setup margin of 50 ps at WC
+(``ECO_FIX_HOLD_SETUP_MARGIN``) and raises the round's cell limit from 300
+to 500. Run 25 ran the second round and the final stage again in both
+builds, side by side at seven threads, from run 24's routed ECO
+(``5_4_eco.odb``, unchanged), started at 17:31:
+
+::
+
+   routed WC: setup WNS 2.7 TNS 0.0 ps, hold WNS 1.8 TNS 0.0 ps
+   routed BC: setup WNS 279.1 TNS 0.0 ps, hold WNS -15.4 TNS -153.3 ps
+   delay cell hold17146: HB4xp67_ASAP7_75t_L to HB1xp67_ASAP7_75t_L, hold through it 84.8 ps
+   after hold repair WC: setup WNS 7.7 TNS 0.0 ps, hold WNS 24.5 TNS 0.0 ps
+   after hold repair BC: setup WNS 279.1 TNS 0.0 ps, hold WNS 10.0 TNS 0.0 ps
+   cells added 358, resized 0, delay cells made smaller 1, clock sinks moved 0, new leaves 0
+   nets to route again: 717
+   ECO fix: 0 routing markers left
+
+The round's route needed one session (no DRT-1231 stop) and four passes
+(556, 26, 18, 0 violations); the final stage ended at 17:46 in both builds.
+``5_5_eco_fix.odb`` and ``6_final.odb`` are equal in the two builds, and
+``tests/check_rebuild.sh`` on the release build against the list written
+from the development build (``flow/rebuild_release20.sha256``) reads 36
+files equal, 0 differing, the GDS and the views included.
+
+Run 25's sign-off runs
+======================
+
+``make signoff SIGNOFF_ARGS='--record -j 7'`` on commit 66de841 (run 25's
+views committed, empty pending list), development build, 18:05 to 18:49:
+
+::
+
+   SIGNOFF PASS coquina_bse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   setup/func/SS   0.008398 ns, u_rst_sync.q$_DFF_P_/QN to u_snap_buffer.g_slice[0].write_data_q[14]$_DFF_P_/D
+   hold/func/FF    0.008677 ns, u_lane0.u_pipe.copy_record_q[124]$_DFF_P_/QN to u_copy_arb.g_queue[0].entry0_q[124]$_DFF_P_/D
+   checks: 10 passed, 0 failed
+   check_views: 23 passed, 0 failed
+   check_rebuild: rebuild_release20.sha256: 36 equal, 0 differ, 0 missing
+
+The release build then ran ``make signoff SIGNOFF_ARGS='--release -j 7'``
+on commit c974c42 (run 25's record), beside run 26's second round and
+views in the development build, 18:47 to 19:30: SIGNOFF PASS with 29
+checks passed (``lock`` not applicable outside the project's folder),
+record 17 of 17, ``make checks`` 10 of 10, ``make check-views`` 23 of 23,
+``make check-rebuild`` 36 files equal. Setup at SS was +8.4 ps, 1.6 ps
+short of the +10 ps aim, on a path whose last cell is an HB4 delay cell of
+129 ps at SS (``hold17241``), behind a clock 125 ps later at launch
+(``u_rst_sync.q``, 554.9 ps) than at capture (430.1 ps). The second round
+shrinks delay cells and repairs setup only on paths under its setup margin
+(5 ps), and it read this path at +7.7 ps at WC. So release 2.0 was taken
+from run 26 instead.
+
+Run 26: the second round's setup margin
+=======================================
+
+Commit 47f97f5 raises the second round's setup margin from 5 to 15 ps at
+WC (the +10 ps aim with 5 ps for the route). Run 26 ran the second round
+and the final stage again from the same routed ECO, development build
+18:52 to 19:08, beside run 25's release run:
+
+::
+
+   delay cell hold17146: HB4xp67_ASAP7_75t_L to HB1xp67_ASAP7_75t_L, hold through it 84.8 ps
+   delay cell hold17241: HB4xp67_ASAP7_75t_L to HB1xp67_ASAP7_75t_L, hold through it 105.2 ps
+   delay cell hold17195: HB4xp67_ASAP7_75t_L to HB1xp67_ASAP7_75t_L, hold through it 94.1 ps
+   delay cell hold17175: HB4xp67_ASAP7_75t_L to HB1xp67_ASAP7_75t_L, hold through it 86.2 ps
+   delay cell hold17565: HB4xp67_ASAP7_75t_L to HB1xp67_ASAP7_75t_L, hold through it 113.8 ps
+   after the delay cells and clock sinks (moved sinks not yet estimated) WC: setup WNS 16.1 TNS 0.0 ps, hold WNS 1.8 TNS 0.0 ps
+   after hold repair WC: setup WNS 16.1 TNS 0.0 ps, hold WNS 24.5 TNS 0.0 ps
+   after hold repair BC: setup WNS 279.1 TNS 0.0 ps, hold WNS 10.0 TNS 0.0 ps
+   cells added 358, resized 0, delay cells made smaller 5, clock sinks moved 0, new leaves 0
+   nets to route again: 725
+   ECO fix: 0 routing markers left
+
+Sign-off's timing check alone (``--only timing``) on its final database:
+setup +16.8 ps at SS, hold +8.7 ps at FF.
+
+Release 2.0's sign-off runs
+===========================
+
+``make signoff SIGNOFF_ARGS='--record -j 7'`` on commit c7dbb73 (run 26's
+views and fingerprint list committed, empty pending list), development
+build, 19:23 to 20:10, beside the release build's second round, final
+stage and views: the views again (equal to the committed ones), then the
+command, then ``make checks``, ``make check-views`` and ``make
+check-rebuild``.
+
+::
+
+   SIGNOFF PASS coquina_bse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   setup/func/SS   0.01679 ns, u_rst_sync.q$_DFF_P_/QN to u_snap_buffer.g_slice[0].write_data_q[18]$_DFF_P_/D
+   setup/func/TT   0.2228 ns;  setup/func/FF 0.30878 ns;  setup/shift/SS 4.629 ns
+   hold/func/SS    0.02566 ns, scan_in[4] to u_lane0.u_pipe.result_record_q[367]$_DFF_P_/SI
+   hold/func/TT    0.016766 ns
+   hold/func/FF    0.008673 ns, u_lane0.u_pipe.copy_record_q[124]$_DFF_P_/QN to u_copy_arb.g_queue[0].entry0_q[124]$_DFF_P_/D
+   slew/func/SS    0 pins over; worst u_snap_buffer.g_slice[0].write_data_q[82]$_DFF_P_/D 0.287 ns (at most 0.32)
+   clocks slew/func/TT 49.444 ps (at most 60), scan_lockup_10_24/CLK; 0 of 14652 pins over
+   port_skew/func/SS/clk 0.044468 ns (at most 0.05555), u_drain.left_q[5]$_SDFFE_PN0P_/CLK at 0.5468, mean 0.5023; 0 of 571 port registers over
+   power total     143.5 mW on the run test=workload,seed=1, mode func, corner TT
+   ir drop/VDD 1.1133 %, drop/VSS 1.1404 % (at most 2.5)
+   size cells      44043 cells (at most 70500), buffers and ties aside; 47000 planned
+   routing         0 of 60958 signal nets open, 0 shorts, 0 violations, 0 nets above M7
+   figures: synth_cells=48378 placed_cells=60344 cell_area_um2=10996.7 wire_length_um=668343 timed_endpoints=62860
+   checks: 10 passed, 0 failed
+   check_views: 23 passed, 0 failed
+   check_rebuild: rebuild_release20.sha256: 36 equal, 0 differ, 0 missing
+
+``make checks`` on the same database and the views' SPEF (the same
+figures as run 25's, whose second round changed no clock net and no net
+of ``scan_en``):
+
+::
+
+   13885 scan flops on 12 chains, 109 spare flops on none
+   RESET_X PASS;  floorplan: 0 failures
+   check_slews: TT clock network input pins 4634, worst 82.8 ps; pins over 100 ps: 0
+   check_slews: SS clock network input pins 4634, worst 86.1 ps
+   check_slews: SS data input pins 146214, worst 287.0 ps; pins over 304 ps: 0
+   check_scan_en: SS clk before 2.891 ns (limit 3.200) at u_snap_buffer.g_order[150].u_row_gate.u_icg/SE
+   check_scan_en: SS clk after 0.535 ns (limit 0.700) at u_lane1.u_pipe.result_record_q[5]$_DFF_P_/SE
+   check_scan_en: SS reg_clk before 0.848 ns, after -0.347 ns
+   check_scan_en: FF clk before 1.803 ns, after 0.372 ns; reg_clk before 0.529 ns, after -0.222 ns
+   check_scan_en: 13826 SE pins of clk flops, 549 clock gates, 24 macros, 59 SE pins of reg_clk flops
+   spares: PASS 1206 spares in 34 clusters, 0 problems (farthest register 31.7 um, aim 30)
+   vt_share: PASS SLVT 0.4% of 60344 cells (limit 35%)
+   strap_share: PASS M6 14.3%, M7 11.7% (limit 25%);  gds_layers: PASS top metal M7
+
+The release build ran the second round, the final stage and the views of
+commit c7dbb73 beside the development build's record run, 19:32 to 19:57:
+``tests/check_rebuild.sh`` against the committed list reads 36 files
+equal, 0 differing. Then ``make signoff SIGNOFF_ARGS='--release -j 7'`` on
+commit 2f583aa (run 26's record committed), 20:05 to 20:49, its first five
+minutes beside the development build's checks:
+
+::
+
+   SIGNOFF PASS coquina_bse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   PASS  record       17 of 17 items passed
+   figures: setup_slack_ns=0.01679 hold_slack_ns=0.008673 power_mw=143.54
+   checks: 10 passed, 0 failed
+   check_views: 23 passed, 0 failed
+   check_rebuild: rebuild_release20.sha256: 36 equal, 0 differ, 0 missing
+
+``lock`` is not applicable in the release build, which lies outside the
+project's folder.
+
+Power and hold cells
+====================
+
+``flow/scripts/power_groups.py`` on run 26's final database with the record
+run's table of instances, and ``flow/scripts/hold_kinds.py`` on the same
+database:
+
+::
+
+   group                        cells  internal switching   leakage     total
+   clock network                 4055     4.893     3.142     0.041     8.077
+   registers                    14652     4.071     0.291     0.041     4.403
+   combinational logic          34454     1.415     3.380     0.034     4.828
+   hold cells                    7183     0.165     0.397     0.002     0.564
+   macros                          24    58.288     0.289     3.094    61.671
+   sign-off total                                                     143.542
+   hold cells 7115 of 59138 standard cells without spares (12.0%, release 1.2's basis); of all 60344 standard cells with 1206 spares and tie cells 11.8%
+     chain ends on logic: 4312, on D: 1116, on macro: 870, on SI: 717
+     scan hops 13885: 341 hold cells on hops within one leaf, 470 between two leaves of one gate
+
+The clock network takes 8.08 mW in 4,055 cells (release 1.3: 7.54 mW in
+3,873). Hold cells are 12.0% of the standard cells on release 1.2's basis,
+against the aim of not more than release 1.2's 10.0%. The routed ECO's
+trunk repeaters move the clock of the registers behind them, and the
+second round repairs hold against that (355 of its 358 new cells in runs
+25 and 26); no attempt was made to lower the count in this release.
+``power_groups.py`` counts 7,183 hold cells and ``hold_kinds.py`` 7,115;
+the difference of 68 was not looked into.
+
+Clock arrival (``flow/scripts/clock_arrival.tcl``, views' SPEF, one corner
+a session), equal in runs 25 and 26: the ``clk`` register mean is 499.5 ps
+at SS, 390.4 ps at TT and 328.3 ps at FF (release 1.2: 422.5, 331.2,
+279.6), the registers spread over 180.8 ps at SS (release 1.2: 136.5), the
+``reg_clk`` register mean 68.0 ps at SS.
+
+.. figure:: run26_floorplan.png
+
+   Run 26's final database, release 2.0's (``6_final.odb``), drawn by
+   ``flow/scripts/floorplan_picture.py`` (``make pictures``). Its clock tree
+   is drawn the same as run 24's (``run24_clock_tree.png``: the same file
+   byte for byte).
