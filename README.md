@@ -127,7 +127,7 @@ reason from a report, a review or a failing test, recorded under `runs/`.
   commit c7dbb73 and `--release` run SIGNOFF PASS at commit 2f583aa
   (record 17 of 17), with `make checks`, `make check-views` and `make
   check-rebuild` passing in both builds.
-- Release 2.0's flow (commits b014cb3 to d4921ad): spare clusters placed after global
+- Release 2.0's flow (commits b014cb3 to 47f97f5): spare clusters placed after global
   placement from a committed map, with their own check; spare flops passed
   over by the stitch, the re-stitch and the scan-shift check; dead scan
   buffers removed in net-name order; the last trunk level's repeaters at the
